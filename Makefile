@@ -31,10 +31,10 @@ ci-flow:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
 
 # SIGN-OFF
-# Rebuilds the block from the RTL to GDS, then runs the whole sign-off and the project's own checks.
+# Rebuilds the block from the RTL to GDS and the hand-off views, then runs the whole sign-off and the project's own checks.
 .PHONY: signoff signoff-run own-checks
 signoff:
-	$(MAKE) --no-print-directory final THREADS=$(THREADS)
+	$(MAKE) --no-print-directory final views THREADS=$(THREADS)
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory own-checks
 
