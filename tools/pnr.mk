@@ -110,3 +110,27 @@ $(PNR_DIR)/defrag_routed.png: $(PNR_FINAL)/defrag.def flow/routed_picture.tcl fl
 cts: $(PNR_DIR)/13_test_clock.odb
 route: $(PNR_DIR)/16_detail_route.odb
 final: $(PNR_FINAL)/defrag.def $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.gds $(PNR_DIR)/defrag_routed.png
+
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own. The netlist, parasitics, GDS and the
+# constraints with the schedule table are copied beside them.
+PNR_VIEWS = $(PNR_DIR)/views
+PNR_VIEW_CORNERS = SS FF
+
+$(PNR_VIEWS)/defrag_%.lib: $(PNR_FINAL)/defrag.odb $(PNR_FINAL)/defrag.spef flow/views.tcl $(PNR_COMMON) $(PNR_CONSTRAINTS)
+	@mkdir -p $(PNR_VIEWS) $(PNR_DIR)/logs
+	@rm -f $@
+	set -o pipefail; FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(PNR_DIR) VIEW_CORNER=$* VIEW_DIR=$(PNR_VIEWS) $(PNR_TOOL) flow/views.tcl \
+	    2>&1 | tee $(PNR_DIR)/logs/views_$*.log
+	@test -s $@
+
+$(PNR_VIEWS)/defrag.lef: $(PNR_VIEWS)/defrag_SS.lib
+	@test -s $@
+
+.PHONY: views
+views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/defrag_$(corner).lib) $(PNR_VIEWS)/defrag.lef \
+  $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef $(PNR_FINAL)/defrag.gds
+	@mkdir -p $(PNR_VIEWS)/constraints
+	cp $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef $(PNR_FINAL)/defrag.gds $(PNR_VIEWS)/
+	cp flow/constraints/*.sdc flow/clock_schedule.tsv $(PNR_VIEWS)/constraints/
+	@ls -l $(PNR_VIEWS)
