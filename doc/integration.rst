@@ -85,3 +85,38 @@ Power
 The block's supply pins are on M9. The chip grid must feed them where its
 straps cross the pins. The block holds its own static drop within its share of
 the chip's 3% per rail, and the drops of the two levels add.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/pnr/views`` from the routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``defrag.gds``
+     - Layout with the cells merged in. The SRAM cells are empty, since the
+       kit has no layout for them.
+   * - ``defrag.lef``
+     - Abstract with pins and obstructions on every layer the block uses.
+   * - ``defrag_SS.lib``, ``defrag_FF.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C). Each
+       corner is written in a session of its own, so the fast model carries
+       the fast clock-to-output.
+   * - ``defrag.v``
+     - Routed netlist, without fill and tap cells.
+   * - ``defrag.spef``
+     - Parasitics of the routed block.
+   * - ``constraints/``
+     - The ``func`` and ``shift`` constraints with their derate and boundary
+       files, and the skew schedule table.
+
+The timing models are written from the functional constraints without the
+driving cell, so that no input arc counts it, and with the block's own 5% OCV
+and the 10% derate of the typical-only SRAM views inside their arcs. The chip
+level should therefore apply no further derate to the models' arcs. Exceptions
+with ``-to`` or ``-through`` are left out of the models, which makes the
+bounds on ``scan_out`` tighter than in the block, never looser.

@@ -171,11 +171,32 @@ chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The outline is 5:1 with the long edges north and south, and is fixed at RTL
-freeze. The demapper lies to the north and the fabric to the south. The area
-comes from the first synthesis at 53% starting utilization (cells after the
-scan swap plus macros, over the core). The plan's 3,400 um2 of cells and
-2,950 um2 of macros give 12,000 um2, or 245 x 49 um.
+The outline is 5:1 with the long edges north and south. The demapper lies to
+the north and the fabric to the south. The area comes from synthesis at 53%
+starting utilization (cells after the scan swap plus macros, over the core).
+At ``MOVES`` = 16 the synthesized netlist gives 6,080 um2 of cells and
+2,949 um2 of macros, so the core needs about 17,000 um2.
+
+The outline is frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width
+     - Height
+     - Area
+   * - Die
+     - 293.76 um
+     - 61.56 um
+     - 18,084 um2
+   * - Core
+     - 291.60 um (5,400 sites)
+     - 58.32 um (216 rows)
+     - 17,006 um2
+
+The core starts at (1.08, 2.16) um. The bottom margin puts the macros' M4
+pins on their tracks at the north core edge.
 
 West to east: the register port and reset logic, buffer pairs [L0lo L1lo]
 and [L2lo L3lo], the map block, then [L3hi L2hi] and [L1hi L0hi]. The order is
@@ -200,7 +221,8 @@ mirrored so that both buffers of a lane sit at equal distance from the maps.
   on the west edge.
 - Signals route on M1 to M7. Power uses M1 and M2 followpins, M5 straps (also
   the grid over the macros' M4 pins) and an M8/M9 mesh that carries the
-  block's supply pins on M9.
+  block's supply pins on M9. The M8 straps follow the map stack, one pair
+  over each map row, and the M9 straps stand 12 um apart for each rail.
 
 Power
 ~~~~~
@@ -296,3 +318,12 @@ run is a sustained workload that measures the throughput (``FIGURE
 egress_gbps``, at least 544) and gives the activity for power. Scan shift is
 simulated through every chain on the netlist, and a short four-state
 simulation shows that no control output is unknown after reset.
+
+RTL freeze
+----------
+
+The RTL and the outline above are frozen as of commit 8805c74, the last change
+to ``rtl/`` and ``models/``. The frozen RTL has ``MOVES`` = 16, passes every
+testbench run, and has 100% line and 99.6% branch coverage in the R6 sign-off
+run. From here an RTL change needs a reason from a report, a review finding
+or a failing test, and the change names it.

@@ -34,8 +34,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
-set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+set rows $outline_rows
+set sites $outline_sites
+set fitted_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+puts [format "the netlist alone would give %d rows of %d sites" $fitted_rows \
+    [expr {round($aspect_ratio * $fitted_rows * $row_height / $site_width)}]]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]

@@ -26,6 +26,10 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # FLOORPLAN
 set start_utilization 0.53
 set aspect_ratio 5.0                  ;# core width over height
+# The outline was fixed at RTL freeze, from the synthesized netlist at MOVES = 16 at the starting
+# utilization above. The floorplan stage still reports the utilization that the netlist gives in it.
+set outline_rows 216                  ;# core 58.32 um high
+set outline_sites 5400                ;# core 291.60 um wide
 set core_margin_rows 4                ;# least margin below and above the core
 set core_margin_x 1.08
 
@@ -52,7 +56,9 @@ set m5_strap {width 0.12 spacing 0.072 pitch 4.32 offset 1.2}
 # M8 straps stay under 0.64 um, because the stacked vias from M5 leave M6 patches as tall as the strap and
 # the deck limits M6 to 0.64 um across (M6.W.2).
 set m8_strap {width 0.544 spacing 1.6}      ;# pitch and offset follow the map stack
-set m9_strap {width 1.6 spacing 1.6 pitch 24.0 offset 6.0}
+# At a 24 um M9 pitch the maps midway between two straps dropped 3.0% on VDD, two thirds of it along
+# the narrow M8 straps, so the pitch is halved.
+set m9_strap {width 1.6 spacing 1.6 pitch 12.0 offset 6.0}
 set macro_m5_strap {width 0.12 spacing 0.072 pitch 1.152 offset 0.3}
 set m5_m8_cut_pitch {0.078 0.078}     ;# closer cuts break the V6 spacing rule
 set m8_m9_cut_pitch {0.114 0.114}
