@@ -218,6 +218,10 @@ proc repair_hold {} {
 }
 
 # Cells by kind, threshold and origin, as lines of text. Fill and taps are not counted as cells.
+# Hold repair names its buffers hold and a number, also where setup repair adds them, and the flow's hold
+# stages rename theirs with the hold prefix.
+proc hold_buffer {inst} { regexp "^(hold|$::hold_prefix)\\d+\$" [$inst getName] }
+
 proc cell_figures {} {
     set cells 0
     set area 0.0
@@ -233,7 +237,7 @@ proc cell_figures {} {
         set area [expr {$area + $cell_area}]
         regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
         dict incr flavours $flavour
-        if {[string match $::hold_prefix* [$inst getName]]} {
+        if {[hold_buffer $inst]} {
             incr hold_cells
             set hold_area [expr {$hold_area + $cell_area}]
         }

@@ -242,8 +242,7 @@ dict for {group entry} $schedule {
 }
 
 # HOLD BUFFERS
-# The router's hold repair names each buffer it adds hold followed by a number, and the flow sets no
-# prefix of its own, so the instance name is the rule.
+# The instance name is the rule, as the flow's report counts them.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -255,7 +254,7 @@ foreach inst [$block getInsts] {
     set area [master_area $master]
     set cell_area [expr {$cell_area + $area}]
     incr cells
-    if {[regexp {^hold\d+$} [$inst getName]]} {
+    if {[hold_buffer $inst]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }
