@@ -56,9 +56,28 @@ tree. A record of each run that decided something stands beside this table.
      - 0
      - 0
      - 51,198 placed cells; hold buffers 6.9%; 7,216 um2
+   * - R6
+     - a605883 layout, bench of da53299, whole sign-off run
+     - sign-off
+     - +79.9
+     - 0
+     - +26.1
+     - 0
+     - 0
+     - as R5; IR drop 3.01% on VDD
+   * - R7
+     - d27420f, ``make final``, then ``signoff run --record``; SIGNOFF PASS
+     - GDS, sign-off
+     - +52.0
+     - 0
+     - +24.0
+     - 0
+     - 0
+     - 51,204 placed cells; hold buffers 6.97%; 7,205 um2; IR drop 1.36%
 
 Records
 -------
 
 - ``r1_r2_size.rst``: the first synthesis, and the choice of MOVES = 16.
 - ``r4_r5_signoff.rst``: the first whole sign-off runs, and what the second fixed.
+- ``r6_r7_signoff.rst``: gate-level simulation, IR drop, and the first passing run.

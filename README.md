@@ -12,37 +12,37 @@ level, `defrag`, in ASAP7 at 1.0625 GHz, with 16 SRAM macros.
 
 ![Routed layout](doc/images/defrag_routed.png)
 
-**Not signed off.** The last whole sign-off run (R5, layout of commit a605883
-with the testbench of commit 8805c74) ended SIGNOFF FAIL with 24 checks passed
-and mutants, gate-level simulation, power, IR drop and the run record open.
-Mutants have passed since, with the sharper bench of commit 35f938f.
-Each open check stands in `signoff/pending` with its cause. The figures below
-come from that run unless a row names another.
+**Signed off.** The whole sign-off run R7 (layout of commit d27420f, which
+commit 79bd82d rebuilds to the same DEF and netlist) ended SIGNOFF PASS with
+28 checks passed, and the project's own checks passed on the same layout.
+The figures below come from that run unless a row names another. The SRAM
+views are typical-only models, so timing through the macros, power and IR
+drop are estimates.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk` | 941 ps | setup slack +79.9 ps at SS, every mode | sign-off R5, slack |
-| Hold at SS and FF, both modes | >= 0 | +26.1 ps worst (func FF, shift FF) | sign-off R5, slack |
-| Throughput | >= 544 Gb/s | 544.1 Gb/s | sign-off R5, bench workload |
-| Latency apart from alignment delay | <= 10 cycles | 7 cycles (71 at D = 64) | sign-off R5, bench workload |
-| Insertion delay per domain | <= 350 ps | core_clk 282, hclk 126, tclk 313 ps at SS | flow report of R5 |
-| Unscheduled skew per domain | <= 80 ps | core_clk 30.2, hclk 2.1, tclk 40.9 ps at SS | flow report of R5 |
-| Skew schedule, each group's mean | within 15 ps | maps +5.6, write clocks -1.0, read clocks -0.9, pointer copies +5.4 ps off | flow report of R5 |
-| Hold buffers | < 10% of cell area | 6.91% (7,251 cells, 498.9 um2) | flow report of R5 |
-| SLVT share | <= 32% of cells | 7.1% | flow report of R5 |
-| Static IR drop per rail | <= 3% | not measured: the power check did not run | open |
-| Starting utilization | 53% | 53.1% | floorplan stage of R2 |
-| Size | about 50,000 instances placed | 51,198 placed cells (38,049 after synthesis, MOVES = 16) | sign-off R5, placement |
-| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond the stock ones, LVS clean | sign-off R5 |
-| Outline | 5:1 | die 293.76 x 61.56 um, core 291.60 x 58.32 um | sign-off R5, placement |
+| Clock `core_clk` | 941 ps | setup slack +52.0 ps at SS, every mode | sign-off R7, slack |
+| Hold at SS and FF, both modes | >= 0 | +24.0 ps worst (shift, SS) | sign-off R7, slack |
+| Throughput | >= 544 Gb/s | 544.1 Gb/s | sign-off R7, bench workload |
+| Latency apart from alignment delay | <= 10 cycles | 7 cycles (71 at D = 64) | sign-off R7, bench workload |
+| Insertion delay per domain | <= 350 ps | core_clk 320.9, hclk 137.5 ps; tclk 312.9 ps | `make targets` on R7; tclk from the flow's final report |
+| Unscheduled skew per domain | <= 80 ps | core_clk 38.4, hclk 2.1 ps; tclk 39.9 ps | `make targets` on R7; tclk from the flow's final report |
+| Skew schedule, each group's mean | within 15 ps | maps -3.6, write clocks -7.4, read clocks -7.5, pointer copies +3.3 ps off | `make targets` on R7 |
+| Hold buffers | < 10% of cell area | 6.97% (7,303 cells, 502.2 um2) | `make targets` on R7 |
+| SLVT share | <= 32% of cells | 6.86% | `make targets` on R7 |
+| Static IR drop per rail | <= 3% | VDD 1.30%, VSS 1.36% (estimate) | sign-off R7, ir |
+| Starting utilization | 53% | 53.10% | `make targets` on R7 |
+| Size | about 50,000 instances placed | 51,204 placed cells (38,049 after synthesis, MOVES = 16) | sign-off R7, placement and size |
+| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond the stock ones, LVS clean | sign-off R7 |
+| Outline | 5:1, frozen | die 293.76 x 61.56 um, core 291.60 x 58.32 um | frozen with the RTL |
 
-The project's own target script (`make targets`) measures the clock, schedule,
-hold-buffer, SLVT and utilization rows on the routed database. It was run on
-an earlier layout and not on R5, so the rows above quote the flow's own final
-report. IR drop and power rest on typical-only SRAM views and are estimates
-once measured.
+`make targets` reads sign-off's SS parasitics and takes late arrivals at SS.
+The tclk rows come from the flow's own clock figures in the last layout stage,
+because the target script reads the functional constraints only. Power on
+the workload is 119.3 mW at TT (sign-off R7), of which 103 mW is the SRAMs'
+Liberty power plus the specification's per-macro figures.
 
 ## What is closed and what is open
 
@@ -50,34 +50,34 @@ Closed:
 
 - Specification, interface note, register-port note, skew schedule and review
   table (`doc/`), with every review finding covered by a run.
+- RTL freeze at commit 8805c74, with the outline in the specification. From
+  there an RTL change needs a reason from a report, a review or a failing test.
 - Full-size RTL at MOVES = 16, self-checking testbench of twelve runs from the
-  interface note, with coverage at 98.8% of lines and 98.9% of branches
-  (R5) and mutants caught 27 of 30 over all modules and 20 of 20 in control
-  logic (CI run of commit 35f938f).
-- Constraints for `func` and `shift`. Sign-off passes sdc, constrained,
-  exceptions, slack, clocks, electrical, corners and parasitics.
-- Layout from floorplan to GDS, with scan stitched into 16 chains. Sign-off
-  passes placement, macros, grid, routing, drc and lvs, and equiv and rtl on
-  the routed netlist.
+  interface note, passing on the RTL and on the synthesized and routed
+  netlists from four starts each. Coverage is 100% of lines and 99.6% of
+  branches, and mutants are caught 28 of 30 over all modules and 20 of 20 in
+  control logic (R7).
+- Constraints for `func` and `shift`, layout from floorplan to GDS with scan
+  stitched into 16 chains, and hand-off views (`make views`: GDS, LEF, a
+  Liberty model per corner, netlist, SPEF and the constraints).
 - Own checks: the scan shift simulation through every chain, the four-state
-  check that no control output is unknown after reset, and the floorplan and
-  scan check, each seen to fail on a bad input.
+  check that no control output is unknown after reset, the floorplan and scan
+  check, and the target script, each seen to fail on a bad input.
+- Flat timing across a hierarchy does not apply: the block is one level.
 
-Open (also in `signoff/pending`):
+Open:
 
-- Gate-level simulation: the synthesized netlist from three of four starts
-  shows `fab_valid` high while the core is still in reset. The cause is not
-  found yet. The final netlist failed only on a bench check of `scan_out`,
-  which the bench no longer makes.
-- Power and IR drop: not measured, because the workload failed on the final
-  netlist for the same `scan_out` check.
-- The sign-off record (`runs/signoff.csv`) waits for a passing whole run.
+- Two mutants survive: the inverted bit 4 of the event-toggle synchronizer on
+  the register-port side, and an inverted arm match in move context 9's
+  result. The bar is met, but each still needs a sharper test.
 - Scan chains are balanced within each clock (15 chains of 532 or 533 flops on
   `core_clk`), while the `hclk` chain holds 128 flops, because the `hclk`
   flops have a chain of their own.
-- The hand-off views (LEF, Liberty, SDC copies) are not built yet, and the
-  RTL is not frozen.
-- Flat timing across a hierarchy does not apply: the block is one level.
+- The hold margin of the repair stages is 30 ps at both corners, because the
+  flow reads each mode's constraints once for both corners. A repair stage per
+  corner would need fewer hold buffers, and is not written.
+- The figures of timing through the SRAMs, power and IR drop rest on
+  typical-only SRAM views, and are estimates.
 
 ## Building and testing
 
@@ -93,7 +93,7 @@ and `signoff run --early` on the placed design. `make signoff` rebuilds the
 block from a clean checkout to GDS and runs the whole sign-off and the
 project's own checks (scan shift simulation, four-state reset check, target
 measurements). Targets of their own: `make synth`, `make place`, `make
-final`, `make scan-sim`, `make xcheck`, `make targets`.
+final`, `make views`, `make scan-sim`, `make xcheck`, `make targets`.
 
 The project needs the `signoff` command installed on the machine, which is
 the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
