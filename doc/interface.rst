@@ -322,6 +322,10 @@ Context states
        read before the move verified (result 2, event MISSED), or switch
        multiframe already passed at alignment (result 3, event MISSED).
 
+The result is 0 after reset and after ARM. Entering FAILED sets it, and it
+stays through RELEASE until the next ARM, so the host can read why a move
+failed after releasing it.
+
 Sightings are kept from ARMED on. A sighting is the MFN and phase of an
 overhead block of ordinal 0 on one copy, and the newest one of each copy is
 kept. Delta is ``(phase_new - phase_old)``, taken modulo 2,560 into the range
