@@ -55,8 +55,9 @@ Closed:
 - Full-size RTL at MOVES = 16, self-checking testbench of twelve runs from the
   interface note, passing on the RTL and on the synthesized and routed
   netlists from four starts each. Coverage is 100% of lines and 99.6% of
-  branches, and mutants are caught 28 of 30 over all modules and 20 of 20 in
-  control logic (R7).
+  branches (R7). Mutants are caught 29 of 30 over all modules and 20 of 20 in
+  control logic (`signoff run --only bench,mutants` on commit fa90a24). The
+  one survivor is equivalent (see `tb/README.rst`).
 - Constraints for `func` and `shift`, layout from floorplan to GDS with scan
   stitched into 16 chains, and hand-off views (`make views`: GDS, LEF, a
   Liberty model per corner, netlist, SPEF and the constraints).
@@ -67,9 +68,6 @@ Closed:
 
 Open:
 
-- Two mutants survive: the inverted bit 4 of the event-toggle synchronizer on
-  the register-port side, and an inverted arm match in move context 9's
-  result. The bar is met, but each still needs a sharper test.
 - Scan chains are balanced within each clock (15 chains of 532 or 533 flops on
   `core_clk`), while the `hclk` chain holds 128 flops, because the `hclk`
   flops have a chain of their own.
