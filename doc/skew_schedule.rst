@@ -63,29 +63,45 @@ extracted wires again after routing.
 Results
 -------
 
-Measured at SS on extracted wires, from the flow's final report of run R4
-(``make final`` at commit c002e65). The nominal mean arrival was 237.5 ps.
+Measured at SS on the routed layout of run R7 (commit d27420f), two ways: by
+the flow's final report, on the flow's own extraction with the mean of early
+and late arrivals (nominal mean 270.2 ps), and by ``make targets``, on
+sign-off's SS parasitics with late arrivals (nominal mean 296.4 ps). All
+figures are in ps from the nominal mean.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Planned
-     - Measured
+     - Flow report
+     - Error
+     - ``make targets``
      - Error
    * - Map macros
      - -60.0
-     - -55.7
-     - +4.3
+     - -54.4
+     - +5.6
+     - -63.6
+     - -3.6
    * - Buffer write clocks
      - -50.0
-     - -50.1
-     - -0.1
+     - -51.0
+     - -1.0
+     - -57.4
+     - -7.4
    * - Buffer read clocks
      - -50.0
-     - -50.6
-     - -0.6
+     - -51.0
+     - -1.0
+     - -57.5
+     - -7.5
    * - Read-pointer loop registers
      - +20.0
-     - +23.1
-     - +3.1
+     - +25.4
+     - +5.4
+     - +23.3
+     - +3.3
+
+Every group meets its entry within 15 ps in both. The unscheduled skew of
+``core_clk`` is 30.5 ps in the flow report and 38.4 ps in ``make targets``.
