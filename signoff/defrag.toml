@@ -77,3 +77,26 @@ reason = "held while the request is high; the core copies them only after the sy
 scheme = "qualified"
 from = ["u_core_port.response_rdata"]
 reason = "held while the acknowledge is high; the port takes it only after the synchronized acknowledge is seen high"
+
+# OUTLINE
+# Frozen with the RTL.
+
+[[goal]]
+figure = "die_width_um"
+min = 293.755
+max = 293.765
+
+[[goal]]
+figure = "die_height_um"
+min = 61.555
+max = 61.565
+
+[[goal]]
+figure = "core_width_um"
+min = 291.595
+max = 291.605
+
+[[goal]]
+figure = "core_height_um"
+min = 58.315
+max = 58.325
