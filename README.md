@@ -12,10 +12,10 @@ level, `defrag`, in ASAP7 at 1.0625 GHz, with 16 SRAM macros.
 
 ![Routed layout](doc/images/defrag_routed.png)
 
-**Signed off.** The whole sign-off run R7 (layout of commit d27420f, which
-commit 79bd82d rebuilds to the same DEF and netlist) ended SIGNOFF PASS with
-28 checks passed, and the project's own checks passed on the same layout.
-The figures below come from that run unless a row names another. The SRAM
+**Signed off.** `make signoff` from a clean checkout of commit 22e7e71 (run
+R8) rebuilt the block, ended SIGNOFF PASS with 29 checks passed, and the
+project's own checks passed. Its layout is identical to that of run R7
+(commit d27420f), whose figures are quoted below unless a row names another. The SRAM
 views are typical-only models, so timing through the macros, power and IR
 drop are estimates.
 
