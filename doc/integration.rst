@@ -112,7 +112,10 @@ database.
      - Parasitics of the routed block.
    * - ``constraints/``
      - The ``func`` and ``shift`` constraints with their derate and boundary
-       files, and the skew schedule table.
+       files, and the skew schedule table. They source the sign-off
+       command's SDC helper, which sets the port delays from the mean clock
+       arrival at the port registers, so they are read where that command is
+       installed.
 
 The timing models are written from the functional constraints without the
 driving cell, so that no input arc counts it, and with the block's own 5% OCV
