@@ -83,6 +83,15 @@ tree. A record of each run that decided something stands beside this table.
      - 0
      - 0
      - same layout as R7 (same DEF checksum)
+   * - R9
+     - de3d243, ``make signoff`` in a clean clone; SIGNOFF PASS
+     - GDS, views, sign-off, own checks
+     - +52.0
+     - 0
+     - +24.0
+     - 0
+     - 0
+     - same layout as R7; outline goals pass
 
 Records
 -------
@@ -90,4 +99,4 @@ Records
 - ``r1_r2_size.rst``: the first synthesis, and the choice of MOVES = 16.
 - ``r4_r5_signoff.rst``: the first whole sign-off runs, and what the second fixed.
 - ``r6_r7_signoff.rst``: gate-level simulation, IR drop, and the first passing run.
-- ``r8_release.rst``: the whole build from a clean checkout.
+- ``r8_release.rst``: the whole build from a clean checkout, twice.

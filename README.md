@@ -12,9 +12,9 @@ level, `defrag`, in ASAP7 at 1.0625 GHz, with 16 SRAM macros.
 
 ![Routed layout](doc/images/defrag_routed.png)
 
-**Signed off.** `make signoff` from a clean checkout of commit 22e7e71 (run
-R8) rebuilt the block, ended SIGNOFF PASS with 29 checks passed, and the
-project's own checks passed. Its layout is identical to that of run R7
+**Signed off.** `make signoff` from a clean checkout of commit de3d243 (run
+R9, and before it R8 on commit 22e7e71) rebuilt the block, ended SIGNOFF
+PASS with 29 checks passed, and the project's own checks passed. Its layout is identical to that of run R7
 (commit d27420f), whose figures are quoted below unless a row names another. The SRAM
 views are typical-only models, so timing through the macros, power and IR
 drop are estimates.
