@@ -27,7 +27,7 @@ ci-function:
 ci-flow:
 	$(MAKE) --no-print-directory place-gpl THREADS=$(THREADS)
 	$(MAKE) --no-print-directory check-floorplan THREADS=$(THREADS)
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(BUILD)/pnr/8_scan_stitch.v THREADS=$(THREADS)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(BUILD)/pnr/8_scan_stitch.v THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
 
 # SIGN-OFF

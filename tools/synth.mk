@@ -23,7 +23,7 @@ SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(foreach macro,$(SYNTH_MACROS),$(ASAP7)/lib/NL
 SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(SYNTH_MACROS),$(ASAP7)/lef/$(macro).lef)
 
-.PHONY: synth synth-timing eqcheck synth-settings
+.PHONY: synth synth-timing equivalence synth-settings
 
 synth: $(SYNTH_NETLIST)
 
@@ -65,7 +65,7 @@ EQ_DIR := $(BUILD)/eq
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_BUDGET_S ?= 3600
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top defrag $(addprefix --lib ,$(SYNTH_LIBS)) -G MOVES=$(MOVES) --remove-port scan_out \
