@@ -36,19 +36,22 @@ set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
 set rows $outline_rows
 set sites $outline_sites
-set fitted_rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-puts [format "the netlist alone would give %d rows of %d sites" $fitted_rows \
-    [expr {round($aspect_ratio * $fitted_rows * $row_height / $site_width)}]]
+set fitted_rows [expr {sqrt($core_area / $aspect_ratio) / $row_height}]
+puts [format "the netlist alone would give a 5:1 core of about %.0f rows" $fitted_rows]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$outline_die_rows * $row_height}]
+set die_width [expr {$aspect_ratio * $die_height}]
+set margin_x [expr {($die_width - $core_width) / 2}]
+if {$margin_x < $core_margin_x - 1e-6} {
+    error [format "a core of %d sites leaves %.3f um at the die's ends" $sites $margin_x]
+}
 
 proc outline {bottom_rows} {
-    global rows core_margin_rows row_height core_margin_x core_width core_height die_width site_name
-    set die_height [expr {($bottom_rows + $rows + $core_margin_rows) * $row_height}]
+    global rows row_height margin_x core_width core_height die_width die_height site_name
     set core_bottom [expr {$bottom_rows * $row_height}]
     initialize_floorplan -site $site_name -die_area [list 0 0 $die_width $die_height] \
-        -core_area [list $core_margin_x $core_bottom [expr {$core_margin_x + $core_width}] [expr {$core_bottom + $core_height}]]
+        -core_area [list $margin_x $core_bottom [expr {$margin_x + $core_width}] [expr {$core_bottom + $core_height}]]
     source $::platform_dir/openRoad/make_tracks.tcl
 }
 
@@ -57,7 +60,7 @@ proc outline {bottom_rows} {
 outline $core_margin_rows
 set masters [lmap name [list $buffer_master $map_master] { [ord::get_db] findMaster $name }]
 set bottom_rows ""
-for {set trial $core_margin_rows} {$trial < $core_margin_rows + 64} {incr trial} {
+for {set trial $core_margin_rows} {$trial <= $outline_die_rows - $rows - $core_margin_rows} {incr trial} {
     set core_top [dbu [expr {($trial + $rows) * $row_height}]]
     set on_track 1
     foreach master $masters {
@@ -81,8 +84,8 @@ set_routing_layers -signal $signal_layers
 # FIGURES
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts [format "die %.3f x %.3f um, core %.3f x %.3f um at (%.3f %.3f), %d rows of %d sites" \
-    [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] $rows $sites]
+puts [format "die %.3f x %.3f um (%.3f to 1), core %.3f x %.3f um at (%.3f %.3f), %d rows of %d sites" \
+    [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}] [um [$core dx]] [um [$core dy]] [um [$core xMin]] [um [$core yMin]] $rows $sites]
 puts [format "start utilization %.2f%%" [expr {100 * ($cell_area + $macro_area) / ([um [$core dx]] * [um [$core dy]])}]]
 
 write_stage 1_floorplan

@@ -25,13 +25,15 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # FLOORPLAN
 set start_utilization 0.53
-set aspect_ratio 5.0                  ;# core width over height
+set aspect_ratio 5.0                  ;# die width over height
 # The outline was fixed at RTL freeze, from the synthesized netlist at MOVES = 16 at the starting
-# utilization above. The floorplan stage still reports the utilization that the netlist gives in it.
-set outline_rows 216                  ;# core 58.32 um high
-set outline_sites 5400                ;# core 291.60 um wide
+# utilization above. The die is 5:1, since the chip places the block by its die. The floorplan stage
+# still reports the utilization that the netlist gives in it.
+set outline_die_rows 222              ;# die 59.94 um high, 299.70 um wide
+set outline_rows 212                  ;# core 57.24 um high
+set outline_sites 5510                ;# core 297.54 um wide
 set core_margin_rows 4                ;# least margin below and above the core
-set core_margin_x 1.08
+set core_margin_x 1.08                ;# least margin west and east of the core
 
 # MACROS
 set lanes 4

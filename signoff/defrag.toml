@@ -79,24 +79,25 @@ from = ["u_core_port.response_rdata"]
 reason = "held while the acknowledge is high; the port takes it only after the synchronized acknowledge is seen high"
 
 # OUTLINE
-# Frozen with the RTL.
+# Frozen with the RTL. The specification's limits hold the die's area and aspect; these hold the sizes
+# that the floorplan draws, so that the core cannot change inside a die of the same size.
 
 [[goal]]
 figure = "die_width_um"
-min = 293.755
-max = 293.765
+min = 299.695
+max = 299.705
 
 [[goal]]
 figure = "die_height_um"
-min = 61.555
-max = 61.565
+min = 59.935
+max = 59.945
 
 [[goal]]
 figure = "core_width_um"
-min = 291.595
-max = 291.605
+min = 297.535
+max = 297.545
 
 [[goal]]
 figure = "core_height_um"
-min = 58.315
-max = 58.325
+min = 57.235
+max = 57.245

@@ -35,9 +35,9 @@ proc overlaps {a b} {
 # OUTLINE AND UTILIZATION
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-set ratio [expr {$core_width / $core_height}]
-verdict outline [expr {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio ? [list "core is $ratio to 1"] : {}}] \
-    [format "(core %.2f x %.2f um)" $core_width $core_height]
+set ratio [expr {double([$die dx]) / [$die dy]}]
+verdict outline [expr {abs($ratio - $aspect_ratio) > 0.01 * $aspect_ratio ? [list "die is $ratio to 1"] : {}}] \
+    [format "(die %.2f x %.2f um, core %.2f x %.2f um)" [um [$die dx]] [um [$die dy]] $core_width $core_height]
 
 set cell_area 0.0
 set macro_area 0.0
