@@ -34,7 +34,7 @@ estimate_parasitics -global_routing
 puts "global routes: [timing_figures]"
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_hold
+repair_hold $hold_margin_placed
 detailed_placement
 check_placement
 route -end_incremental -verbose

@@ -18,7 +18,7 @@ repair_timing -setup -setup_margin $setup_margin
 puts "after setup repair: [timing_figures]"
 
 # HOLD IN BOTH MODES AT BOTH CORNERS
-repair_hold
+repair_hold $hold_margin_placed
 puts "after hold repair: [timing_figures]"
 
 detailed_placement

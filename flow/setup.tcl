@@ -24,15 +24,23 @@ proc read_stage {stage} {
     read_db $::pnr_dir/$stage.odb
 }
 
-# Both corners in one session, for the steps that build the trees, repair and route.
-proc read_corner_libraries {} {
-    define_corners $::setup_corner $::hold_corner
-    foreach lib [concat $::cell_libs $::macro_libs] { read_liberty -corner $::setup_corner $lib }
-    foreach lib [concat $::fast_cell_libs $::macro_libs] { read_liberty -corner $::hold_corner $lib }
+# Both corners in one session, for the steps that build the trees, repair and route, or one corner
+# alone, for the hold repair on routed wires.
+proc corner_libraries {corner} {
+    if {$corner eq $::setup_corner} { concat $::cell_libs $::macro_libs } else { concat $::fast_cell_libs $::macro_libs }
 }
 
-proc read_corner_stage {stage} {
-    read_corner_libraries
+proc read_corner_libraries {{corners ""}} {
+    if {$corners eq ""} { set corners [list $::setup_corner $::hold_corner] }
+    set ::session_corners $corners
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libraries $corner] { read_liberty -corner $corner $lib }
+    }
+}
+
+proc read_corner_stage {stage {corners ""}} {
+    read_corner_libraries $corners
     read_db $::pnr_dir/$stage.odb
 }
 
@@ -56,15 +64,17 @@ proc read_constraints {} {
     if {$missing} { error "$missing constraints in $::env(SDC) name objects that the netlist lacks" }
 }
 
-# Functional and shift mode in one session, each at both corners, for the steps that repair and route
-# after the trees are built. The functional scenes keep the corners' names.
+# Functional and shift mode in one session, each at the session's corners, for the steps that repair and
+# route after the trees are built. The functional scenes keep the corners' names. With both corners
+# loaded, the port budgets count from one reference register for both, the one nearest the mean at
+# either corner, while sign-off takes the nearest at each corner by itself.
 proc read_mode_constraints {} {
     set_mode $::main_mode
     read_constraints
     set_mode $::shift_mode
-    lassign [shift_scenes] slow fast
-    define_scene $slow -mode $::shift_mode -liberty [concat $::cell_libs $::macro_libs]
-    define_scene $fast -mode $::shift_mode -liberty [concat $::fast_cell_libs $::macro_libs]
+    foreach corner $::session_corners scene [shift_scenes] {
+        define_scene $scene -mode $::shift_mode -liberty [corner_libraries $corner]
+    }
     with_output_to_variable log { read_sdc -mode $::shift_mode $::env(SHIFT_SDC) }
     puts -nonewline $log
     set missing [regexp -all -line {not found} $log]
@@ -73,7 +83,7 @@ proc read_mode_constraints {} {
 }
 
 proc scene_names {} { lmap scene [get_scenes] { get_name $scene } }
-proc shift_scenes {} { list ${::shift_mode}_$::setup_corner ${::shift_mode}_$::hold_corner }
+proc shift_scenes {} { lmap corner $::session_corners { string cat ${::shift_mode}_ $corner } }
 
 # Ports without a delay are left to the port budgets of sign-off, since resets and scan ports are bounded
 # by set_max_delay alone. Scan inputs stay open from the swap until the chains are stitched, so until then
@@ -139,7 +149,7 @@ proc nominal_arrivals {clock corner} {
 
 # Insertion delay and spread of those registers, as lines of text.
 proc clock_figures {clocks {scenes ""}} {
-    if {$scenes eq ""} { set scenes [list $::setup_corner $::hold_corner] }
+    if {$scenes eq ""} { set scenes $::session_corners }
     set lines {}
     foreach clock $clocks {
         foreach corner $scenes {
@@ -198,7 +208,7 @@ proc timing_figures {} {
 
 # Hold repair in every scene. Every cell that it adds is renamed with a prefix, so that its area can be
 # told apart later.
-proc repair_hold {} {
+proc repair_hold {margin} {
     set block [ord::get_db_block]
     set before {}
     set index 0
@@ -206,7 +216,7 @@ proc repair_hold {} {
         dict set before $inst 1
         if {[string match $::hold_prefix* [$inst getName]]} { incr index }
     }
-    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -hold -hold_margin $margin
     set added 0
     foreach inst [$block getInsts] {
         if {[dict exists $before $inst]} continue
@@ -259,7 +269,7 @@ proc write_figures {stage} {
         lappend lines {*}[clock_figures $::test_clock_port [shift_scenes]]
         set_mode $::main_mode
     }
-    lappend lines {*}[schedule_figures $::setup_corner]
+    lappend lines {*}[schedule_figures [lindex $::session_corners 0]]
     set report [open $::pnr_dir/reports/$stage.rpt w]
     puts $report [join $lines \n]
     close $report
@@ -367,6 +377,34 @@ proc check_macros {} {
         lappend placed $inst
     }
     if {[llength $faults]} { error "illegal macros:\n  [join $faults "\n  "]" }
+}
+
+# VIAS CLEAR OF THE MACRO PINS
+# The macro pins are 24 nm squares at the macro edge, flanked by supply rails that end 24 nm inside it.
+# Where an M5 track crosses a pin, the router drops its via there, and the via's M4 end breaks the end
+# of line and corner rules against those rails: over 800 markers on the buffers whose edges fall so on
+# the track grid. V4 is blocked over the tracks that cross each macro pin, so the pins are left on M4
+# to the next track outside. The caller takes the blockages out again after routing.
+proc block_macro_pin_vias {} {
+    set block [ord::get_db_block]
+    set cut [[ord::get_db_tech] findLayer $::macro_pin_via]
+    lassign [track_pattern [[ord::get_db_tech] findLayer $::macro_pin_exit]] origin count step
+    set half [expr {[$cut getWidth] / 2}]
+    set blockages {}
+    foreach inst [macros] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set pin [$iterm getBBox]
+            set low [expr {[$pin xMin] - $half}]
+            set first [expr {$origin + int(ceil(double($low - $origin) / $step)) * $step}]
+            for {set x $first} {$x <= [$pin xMax] + $half} {incr x $step} {
+                lappend blockages [odb::dbObstruction_create $block $cut [expr {$x - $half}] [expr {[$pin yMin] - $half}] \
+                    [expr {$x + $half}] [expr {[$pin yMax] + $half}]]
+            }
+        }
+    }
+    puts "[llength $blockages] via blockages over macro pins"
+    return $blockages
 }
 
 # SUPPLIES
