@@ -24,7 +24,7 @@ $(PNR_DIR)/stamps/$(1).md5: $(3) pnr-force
 $(4): $(PNR_DIR)/stamps/$(1).md5
 	@mkdir -p $(PNR_DIR)/logs
 	@rm -f $(4) $(PNR_DIR)/$(1).def
-	set -o pipefail; $(PNR_ENV) $(PNR_TOOL) $(2) 2>&1 | tee $(PNR_DIR)/logs/$(1).log
+	set -o pipefail; $$(PNR_ENV) $(PNR_TOOL) $(2) 2>&1 | tee $(PNR_DIR)/logs/$(1).log
 endef
 
 $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST),$(PNR_DIR)/1_floorplan.odb))
@@ -86,7 +86,13 @@ $(eval $(call pnr_stage,13_test_clock,flow/test_clock.tcl,$(PNR_DIR)/12_clock_sc
 $(eval $(call pnr_stage,14_repair,flow/repair.tcl,$(PNR_DIR)/13_test_clock.odb $(PNR_TIMED),$(PNR_DIR)/14_repair.odb))
 $(eval $(call pnr_stage,15_global_route,flow/global_route.tcl,$(PNR_DIR)/14_repair.odb $(PNR_TIMED),$(PNR_DIR)/15_global_route.odb))
 $(eval $(call pnr_stage,16_detail_route,flow/detail_route.tcl,$(PNR_DIR)/15_global_route.odb $(PNR_TIMED),$(PNR_DIR)/16_detail_route.odb))
-$(eval $(call pnr_stage,17_finish,flow/finish.tcl,$(PNR_DIR)/16_detail_route.odb $(PNR_TIMED),$(PNR_FINAL)/defrag.odb))
+$(eval $(call pnr_stage,17_hold_FF,flow/hold_repair.tcl,$(PNR_DIR)/16_detail_route.odb $(PNR_TIMED),$(PNR_DIR)/17_hold_FF.odb))
+$(eval $(call pnr_stage,18_hold_SS,flow/hold_repair.tcl,$(PNR_DIR)/17_hold_FF.odb $(PNR_TIMED),$(PNR_DIR)/18_hold_SS.odb))
+$(eval $(call pnr_stage,19_finish,flow/finish.tcl,$(PNR_DIR)/18_hold_SS.odb $(PNR_TIMED),$(PNR_FINAL)/defrag.odb))
+
+# Hold is repaired on the routed database one corner at a time, the fast corner first.
+$(PNR_DIR)/17_hold_FF.odb: PNR_ENV += HOLD_CORNER=FF HOLD_INPUT=16_detail_route HOLD_OUTPUT=17_hold_FF
+$(PNR_DIR)/18_hold_SS.odb: PNR_ENV += HOLD_CORNER=SS HOLD_INPUT=17_hold_FF HOLD_OUTPUT=18_hold_SS
 
 # The last stage writes the DEF, the netlist and the parasitics beside the database.
 $(PNR_FINAL)/defrag.def $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef: $(PNR_FINAL)/defrag.odb
@@ -108,7 +114,7 @@ $(PNR_DIR)/defrag_routed.png: $(PNR_FINAL)/defrag.def flow/routed_picture.tcl fl
 	@test -s $@
 
 cts: $(PNR_DIR)/13_test_clock.odb
-route: $(PNR_DIR)/16_detail_route.odb
+route: $(PNR_DIR)/18_hold_SS.odb
 final: $(PNR_FINAL)/defrag.def $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.gds $(PNR_DIR)/defrag_routed.png
 
 # HAND-OFF VIEWS
@@ -134,3 +140,17 @@ views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/defrag_$(corner).lib) $
 	cp $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef $(PNR_FINAL)/defrag.gds $(PNR_VIEWS)/
 	cp flow/constraints/*.sdc flow/clock_schedule.tsv $(PNR_VIEWS)/constraints/
 	@ls -l $(PNR_VIEWS)
+
+# EXTRACTION AGAINST SIGN-OFF
+# Hold slack at each endpoint with the flow's extraction and with the parasitics of the last sign-off run,
+# which set the routed hold margin.
+COMPARE_SPEF_DIR ?= $(BUILD)/signoff/defrag/parasitics
+
+.PHONY: compare-extraction
+compare-extraction: $(PNR_FINAL)/defrag.odb
+	@mkdir -p $(PNR_DIR)/logs
+	for corner in $(PNR_VIEW_CORNERS); do \
+	  $(PNR_ENV) COMPARE_CORNER=$$corner COMPARE_SPEF=$(COMPARE_SPEF_DIR)/$$corner.spef $(PNR_TOOL) flow/compare_extraction.tcl \
+	    > $(PNR_DIR)/logs/compare_extraction_$$corner.log 2>&1 || { tail -5 $(PNR_DIR)/logs/compare_extraction_$$corner.log; exit 1; }; \
+	  grep '^COMPARE' $(PNR_DIR)/logs/compare_extraction_$$corner.log; \
+	done
