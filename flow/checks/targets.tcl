@@ -22,11 +22,21 @@ if {[info exists ::env(TARGET_LIMITS)] && $::env(TARGET_LIMITS) ne ""} {
 }
 
 # INPUTS
+# The shift pass reads the shift constraints and measures tclk alone. A session with both modes would
+# take each pin's latest arrival over both, so the two modes run as separate passes.
+set mode [expr {[info exists ::env(TARGET_MODE)] ? $::env(TARGET_MODE) : $main_mode}]
+if {$mode eq $main_mode} {
+    set clock_ports $scan_clocks
+} elseif {$mode eq $shift_mode} {
+    set clock_ports [list $test_clock_port]
+} else {
+    error "unknown mode '$mode', neither $main_mode nor $shift_mode"
+}
 set layout $::env(TARGET_LAYOUT)
 set start $::env(TARGET_START)
 set schedule_file $::env(CLOCK_SCHEDULE)
 set spef [expr {[info exists ::env(TARGET_SPEF)] ? $::env(TARGET_SPEF) : ""}]
-foreach file [concat $layout $start $schedule_file $spef] {
+foreach file [concat $layout $start $schedule_file $::env(SDC) $spef] {
     if {![file readable $file]} { error "missing input $file" }
 }
 
@@ -34,6 +44,11 @@ set failures 0
 proc target {name value limit pass} {
     if {!$pass} { incr ::failures }
     puts "TARGET $name $value $limit [expr {$pass ? "PASS" : "FAIL"}]"
+}
+
+proc conclude {} {
+    if {$::failures} { error "$::failures targets missed" }
+    puts "all targets met"
 }
 
 proc physical_only {master} {
@@ -60,7 +75,7 @@ if {$spef ne ""} {
     estimate_parasitics -placement
     puts "NOTE parasitics estimated from the placement, since no SPEF or global route was given"
 }
-puts "NOTE clock arrivals are the late arrivals of the rising edge at $setup_corner, with propagated clocks"
+puts "NOTE $mode mode from $::env(SDC), clock arrivals are the late arrivals of the rising edge at $setup_corner, with propagated clocks"
 
 # CLOCK NETWORKS
 # Each clock port is traced through the clock mux, buffers, inverters and clock gates to the register
@@ -106,8 +121,11 @@ proc clock_network {port} {
 
 proc timing_pin {iterm} { get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
-# Late arrival of the rising clock at a pin, in ps; empty where no clock arrives.
-proc arrival {pin} {
+# Late arrival of the rising edge of a clock at a pin, in ps; empty where that clock does not arrive
+# or another arrives too. The worst path takes any clock, so without the check a tree that carries the
+# wrong clock would still be measured. The constraints name each clock after its port.
+proc arrival {pin clock} {
+    if {[lmap found [get_property $pin clocks] { get_name $found }] ne [list $clock]} { return "" }
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} { return "" }
     expr {[$path arrival] * 1e12}
@@ -136,7 +154,7 @@ dict for {group entry} $schedule {
 # fail the group, and any other fails the insertion delay of every clock.
 set networks {}
 set reached {}
-foreach port $scan_clocks {
+foreach port $clock_ports {
     dict set networks $port [clock_network $port]
     foreach iterm [lindex [dict get $networks $port] 0] { dict set reached $iterm 1 }
 }
@@ -175,7 +193,7 @@ if {[llength $stray]} {
 # INSERTION DELAY AND UNSCHEDULED SKEW
 set domain_of {}
 set nominal_mean {}
-foreach port $scan_clocks {
+foreach port $clock_ports {
     lassign [dict get $networks $port] sinks tree
     set arrivals {}
     set nominal {}
@@ -184,14 +202,14 @@ foreach port $scan_clocks {
         set pin [timing_pin $iterm]
         set name [get_full_name $pin]
         dict set domain_of $name $port
-        set value [arrival $pin]
+        set value [arrival $pin $port]
         if {$value eq ""} { incr unclocked; continue }
         dict set arrivals $name $value
         if {![[[$iterm getInst] getMaster] isBlock] && ![dict exists $scheduled $name]} { lappend nominal $value }
     }
     set has_tree [expr {$tree > 0}]
     if {!$has_tree} { puts "NOTE $port has no clock tree: [llength $sinks] clock pins hang on the mux and the clock gates" }
-    if {$unclocked} { puts "NOTE $port reaches $unclocked clock pins that no clock arrives at" }
+    if {$unclocked} { puts "NOTE $port reaches $unclocked clock pins where its clock does not arrive, or not alone" }
 
     set limit [dict get $limits insertion_delay]
     if {[dict size $arrivals]} {
@@ -214,30 +232,58 @@ foreach port $scan_clocks {
     }
 }
 
-# Each group's mean arrival against the mean of the nominal registers of its clock.
+# SHIFT PASS ENDS
+if {$mode eq $shift_mode} {
+    conclude
+    exit
+}
+
+# SCHEDULE GROUPS
+# Each group's mean arrival is held against the mean of the nominal registers of its clock. Every pin
+# is listed with its own offset, because a mean can meet its entry with one member far from it.
+puts "NOTE SCHEDULE lines give group, pin, arrival and offset from the nominal mean of its clock, in ps"
 set tolerance [dict get $limits schedule_tolerance]
 dict for {group entry} $schedule {
     set offset [dict get $entry offset]
     set band [format "%g..%g" [expr {$offset - $tolerance}] [expr {$offset + $tolerance}]]
-    set values {}
+    set arrivals {}
     set ports {}
     set missing 0
     foreach pin [dict get $entry pins] {
         set name [get_full_name $pin]
-        set value [arrival $pin]
-        if {$value eq "" || ![dict exists $domain_of $name]} { incr missing; continue }
-        lappend values $value
-        lappend ports [dict get $domain_of $name]
+        set value [expr {[dict exists $domain_of $name] ? [arrival $pin [dict get $domain_of $name]] : ""}]
+        if {$value eq ""} { incr missing } else { lappend ports [dict get $domain_of $name] }
+        dict set arrivals $name $value
     }
     set ports [lsort -unique $ports]
-    if {![llength $values] || $missing || [llength $ports] != 1 || ![dict exists $nominal_mean $ports]} {
+    set reference ""
+    if {[llength $ports] == 1 && [dict exists $nominal_mean $ports]} {
+        lassign [dict get $nominal_mean $ports] reference has_tree
+    }
+
+    set offsets {}
+    dict for {name value} $arrivals {
+        if {$value eq ""} {
+            puts "SCHEDULE $group $name none none"
+        } elseif {$reference eq ""} {
+            puts [format "SCHEDULE %s %s %.1f none" $group $name $value]
+        } else {
+            lappend offsets [expr {$value - $reference}]
+            puts [format "SCHEDULE %s %s %.1f %.1f" $group $name $value [lindex $offsets end]]
+        }
+    }
+
+    if {![dict size $arrivals] || $missing || $reference eq ""} {
         set clocks [expr {[llength $ports] ? "on [join $ports { and }]" : "on no clock"}]
         puts "NOTE $group: [llength [dict get $entry pins]] pins $clocks, $missing of them without an arrival"
         target schedule_$group none $band 0
         continue
     }
-    lassign [dict get $nominal_mean $ports] reference has_tree
-    set measured [expr {[mean $values] - $reference}]
+    set measured [mean $offsets]
+    set least [tcl::mathfunc::min {*}$offsets]
+    set greatest [tcl::mathfunc::max {*}$offsets]
+    puts [format "NOTE %s: %d pins on %s, offsets from %.1f to %.1f ps, mean %.1f, spread %.1f ps" \
+        $group [llength $offsets] $ports $least $greatest $measured [expr {$greatest - $least}]]
     target schedule_$group [format %.1f $measured] $band [expr {$has_tree && abs($measured - $offset) <= $tolerance}]
 }
 
@@ -291,5 +337,4 @@ set low [expr {100 * $start_utilization - [dict get $limits utilization_below]}]
 set high [expr {100 * $start_utilization + [dict get $limits utilization_above]}]
 target start_utilization [format %.2f $utilization] [format "%g..%g" $low $high] [expr {$utilization >= $low && $utilization <= $high}]
 
-if {$failures} { error "$failures targets missed" }
-puts "all targets met"
+conclude
