@@ -80,37 +80,48 @@ TARGETS_PARASITICS = $(wildcard $(BUILD)/signoff/defrag/parasitics/*.spef)
 TARGETS_SPEF ?= $(if $(filter %/final/defrag.odb,$(TARGETS_LAYOUT)),$(firstword $(filter %slow.spef %SS.spef %ss.spef,$(TARGETS_PARASITICS))))
 TARGETS_DIR = $(CHECKS_DIR)/targets
 TARGETS_CASE_DIR = $(CHECKS_DIR)/targets-case
-TARGETS_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(TARGETS_DIR) SDC=flow/constraints/defrag_func.sdc \
-  TARGET_START=$(TARGETS_START) CLOCK_SCHEDULE=flow/clock_schedule.tsv
+TARGETS_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(TARGETS_DIR) TARGET_START=$(TARGETS_START) CLOCK_SCHEDULE=flow/clock_schedule.tsv
+TARGETS_FUNC = $(TARGETS_ENV) TARGET_MODE=func SDC=flow/constraints/defrag_func.sdc
+TARGETS_SHIFT = $(TARGETS_ENV) TARGET_MODE=shift SDC=flow/constraints/defrag_shift.sdc
 TARGETS_TOOL = laypnr -threads $(THREADS) -no_splash -exit
-TARGETS_LINES = ^(TARGET|NOTE)|targets missed|missing input|all targets met
+TARGETS_LINES = ^(TARGET|SCHEDULE|NOTE)|targets missed|missing input|unknown mode|all targets met
+TARGETS_COUNT = 13
 
+# The functional pass measures all but tclk, the shift pass tclk alone. Both run, and either fails the target.
 targets:
 	@mkdir -p $(TARGETS_DIR)
 	@test -n "$(TARGETS_LAYOUT)" || { echo "no layout database in $(PNR_DIR)"; exit 1; }
 	@echo "targets on $(TARGETS_LAYOUT)"
-	@$(TARGETS_ENV) TARGET_LAYOUT=$(TARGETS_LAYOUT) TARGET_SPEF=$(TARGETS_SPEF) $(TARGETS_TOOL) flow/checks/targets.tcl \
-	  > $(TARGETS_DIR)/targets.log 2>&1; status=$$?; grep -E '$(TARGETS_LINES)' $(TARGETS_DIR)/targets.log; \
-	  if [ $$status -ne 0 ]; then echo "targets failed, log in $(TARGETS_DIR)/targets.log"; exit 1; fi
+	@$(TARGETS_FUNC) TARGET_LAYOUT=$(TARGETS_LAYOUT) TARGET_SPEF=$(TARGETS_SPEF) $(TARGETS_TOOL) flow/checks/targets.tcl \
+	  > $(TARGETS_DIR)/targets.log 2>&1; func_status=$$?; grep -E '$(TARGETS_LINES)' $(TARGETS_DIR)/targets.log; \
+	  $(TARGETS_SHIFT) TARGET_LAYOUT=$(TARGETS_LAYOUT) TARGET_SPEF=$(TARGETS_SPEF) $(TARGETS_TOOL) flow/checks/targets.tcl \
+	  > $(TARGETS_DIR)/targets_shift.log 2>&1; shift_status=$$?; grep -E '$(TARGETS_LINES)' $(TARGETS_DIR)/targets_shift.log; \
+	  if [ $$func_status -ne 0 ] || [ $$shift_status -ne 0 ]; then \
+	    echo "targets failed, logs in $(TARGETS_DIR)/targets.log and targets_shift.log"; exit 1; fi
 
-# Each target must fail once: all of them under stricter limits, hold buffers and SLVT on a layout with
-# renamed and swapped cells, and the run as a whole on a missing SPEF.
+# Each target must fail once: all of them under stricter limits in both passes, hold buffers and SLVT on
+# a layout with renamed and swapped cells, and the run as a whole on a missing SPEF.
 targets-case:
 	@mkdir -p $(TARGETS_CASE_DIR)
 	@test -n "$(TARGETS_LAYOUT)" || { echo "no layout database in $(PNR_DIR)"; exit 1; }
-	@if $(TARGETS_ENV) TARGET_LAYOUT=$(TARGETS_LAYOUT) TARGET_LIMITS=tests/cases/strict_targets.txt $(TARGETS_TOOL) \
+	@if $(TARGETS_FUNC) TARGET_LAYOUT=$(TARGETS_LAYOUT) TARGET_LIMITS=tests/cases/strict_targets.txt $(TARGETS_TOOL) \
 	    flow/checks/targets.tcl > $(TARGETS_CASE_DIR)/strict.log 2>&1; then echo "targets passed stricter limits"; exit 1; fi
-	@grep -E '^TARGET' $(TARGETS_CASE_DIR)/strict.log
-	@test "$$(grep -cE '^TARGET .* FAIL$$' $(TARGETS_CASE_DIR)/strict.log)" -ge 11 \
-	  && ! grep -qE '^TARGET .* PASS$$' $(TARGETS_CASE_DIR)/strict.log || { echo "a target passed its stricter limit"; exit 1; }
+	@if $(TARGETS_SHIFT) TARGET_LAYOUT=$(TARGETS_LAYOUT) TARGET_LIMITS=tests/cases/strict_targets.txt $(TARGETS_TOOL) \
+	    flow/checks/targets.tcl > $(TARGETS_CASE_DIR)/strict_shift.log 2>&1; then echo "tclk targets passed stricter limits"; exit 1; fi
+	@grep -hE '^TARGET' $(TARGETS_CASE_DIR)/strict.log $(TARGETS_CASE_DIR)/strict_shift.log
+	@test "$$(cat $(TARGETS_CASE_DIR)/strict.log $(TARGETS_CASE_DIR)/strict_shift.log | grep -cE '^TARGET .* FAIL$$')" -eq $(TARGETS_COUNT) \
+	  && grep -qE '^TARGET insertion_delay_tclk .* FAIL$$' $(TARGETS_CASE_DIR)/strict_shift.log \
+	  && grep -qE '^TARGET unscheduled_skew_tclk .* FAIL$$' $(TARGETS_CASE_DIR)/strict_shift.log \
+	  && ! grep -qE '^TARGET .* PASS$$' $(TARGETS_CASE_DIR)/strict.log $(TARGETS_CASE_DIR)/strict_shift.log \
+	  || { echo "not all $(TARGETS_COUNT) targets failed their stricter limits"; exit 1; }
 	$(TARGETS_ENV) CASE_INPUT=$(TARGETS_LAYOUT) CASE_OUTPUT=$(TARGETS_CASE_DIR)/bad_layout.odb $(TARGETS_TOOL) \
 	  tests/cases/bad_layout.tcl > $(TARGETS_CASE_DIR)/bad_layout.log 2>&1 || { tail -20 $(TARGETS_CASE_DIR)/bad_layout.log; exit 1; }
-	@if $(TARGETS_ENV) TARGET_LAYOUT=$(TARGETS_CASE_DIR)/bad_layout.odb $(TARGETS_TOOL) flow/checks/targets.tcl \
+	@if $(TARGETS_FUNC) TARGET_LAYOUT=$(TARGETS_CASE_DIR)/bad_layout.odb $(TARGETS_TOOL) flow/checks/targets.tcl \
 	    > $(TARGETS_CASE_DIR)/bad.log 2>&1; then echo "targets passed the edited layout"; exit 1; fi
 	@grep -E '^TARGET (hold_buffer_area|slvt_share) ' $(TARGETS_CASE_DIR)/bad.log
 	@grep -qE '^TARGET hold_buffer_area .* FAIL$$' $(TARGETS_CASE_DIR)/bad.log && grep -qE '^TARGET slvt_share .* FAIL$$' $(TARGETS_CASE_DIR)/bad.log \
 	  || { echo "hold buffers or SLVT passed the edited layout"; exit 1; }
-	@if $(TARGETS_ENV) TARGET_LAYOUT=$(TARGETS_LAYOUT) TARGET_SPEF=$(TARGETS_CASE_DIR)/absent.spef $(TARGETS_TOOL) \
+	@if $(TARGETS_FUNC) TARGET_LAYOUT=$(TARGETS_LAYOUT) TARGET_SPEF=$(TARGETS_CASE_DIR)/absent.spef $(TARGETS_TOOL) \
 	    flow/checks/targets.tcl > $(TARGETS_CASE_DIR)/missing.log 2>&1; then echo "targets ran without their SPEF"; exit 1; fi
 	@grep -h 'missing input' $(TARGETS_CASE_DIR)/missing.log
 	@echo "every target failed on its bad input, as it should"
