@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_corner_stage 18_hold_SS
+read_corner_stage 19_hold_SS
 set ::clock_tree_built 1
 read_mode_constraints
 set_propagated_clock [all_clocks]
@@ -54,7 +54,7 @@ puts "router checks: $markers markers, $wiring_faults wiring faults"
 
 # FINAL VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
-write_stage 19_finish
+write_stage 20_finish
 file mkdir $pnr_dir/final
 write_db $pnr_dir/final/defrag.odb
 write_def $pnr_dir/final/defrag.def
