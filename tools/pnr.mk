@@ -86,13 +86,14 @@ $(eval $(call pnr_stage,13_test_clock,flow/test_clock.tcl,$(PNR_DIR)/12_clock_sc
 $(eval $(call pnr_stage,14_repair,flow/repair.tcl,$(PNR_DIR)/13_test_clock.odb $(PNR_TIMED),$(PNR_DIR)/14_repair.odb))
 $(eval $(call pnr_stage,15_global_route,flow/global_route.tcl,$(PNR_DIR)/14_repair.odb $(PNR_TIMED),$(PNR_DIR)/15_global_route.odb))
 $(eval $(call pnr_stage,16_detail_route,flow/detail_route.tcl,$(PNR_DIR)/15_global_route.odb $(PNR_TIMED),$(PNR_DIR)/16_detail_route.odb))
-$(eval $(call pnr_stage,17_hold_FF,flow/hold_repair.tcl,$(PNR_DIR)/16_detail_route.odb $(PNR_TIMED),$(PNR_DIR)/17_hold_FF.odb))
-$(eval $(call pnr_stage,18_hold_SS,flow/hold_repair.tcl,$(PNR_DIR)/17_hold_FF.odb $(PNR_TIMED),$(PNR_DIR)/18_hold_SS.odb))
-$(eval $(call pnr_stage,19_finish,flow/finish.tcl,$(PNR_DIR)/18_hold_SS.odb $(PNR_TIMED),$(PNR_FINAL)/defrag.odb))
+$(eval $(call pnr_stage,17_test_clock_trim,flow/test_clock_trim.tcl,$(PNR_DIR)/16_detail_route.odb flow/scan/clock_domains.tcl $(PNR_TIMED),$(PNR_DIR)/17_test_clock_trim.odb))
+$(eval $(call pnr_stage,18_hold_FF,flow/hold_repair.tcl,$(PNR_DIR)/17_test_clock_trim.odb $(PNR_TIMED),$(PNR_DIR)/18_hold_FF.odb))
+$(eval $(call pnr_stage,19_hold_SS,flow/hold_repair.tcl,$(PNR_DIR)/18_hold_FF.odb $(PNR_TIMED),$(PNR_DIR)/19_hold_SS.odb))
+$(eval $(call pnr_stage,20_finish,flow/finish.tcl,$(PNR_DIR)/19_hold_SS.odb $(PNR_TIMED),$(PNR_FINAL)/defrag.odb))
 
 # Hold is repaired on the routed database one corner at a time, the fast corner first.
-$(PNR_DIR)/17_hold_FF.odb: PNR_ENV += HOLD_CORNER=FF HOLD_INPUT=16_detail_route HOLD_OUTPUT=17_hold_FF
-$(PNR_DIR)/18_hold_SS.odb: PNR_ENV += HOLD_CORNER=SS HOLD_INPUT=17_hold_FF HOLD_OUTPUT=18_hold_SS
+$(PNR_DIR)/18_hold_FF.odb: PNR_ENV += HOLD_CORNER=FF HOLD_INPUT=17_test_clock_trim HOLD_OUTPUT=18_hold_FF
+$(PNR_DIR)/19_hold_SS.odb: PNR_ENV += HOLD_CORNER=SS HOLD_INPUT=18_hold_FF HOLD_OUTPUT=19_hold_SS
 
 # The last stage writes the DEF, the netlist and the parasitics beside the database.
 $(PNR_FINAL)/defrag.def $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef: $(PNR_FINAL)/defrag.odb
@@ -114,7 +115,7 @@ $(PNR_DIR)/defrag_routed.png: $(PNR_FINAL)/defrag.def flow/routed_picture.tcl fl
 	@test -s $@
 
 cts: $(PNR_DIR)/13_test_clock.odb
-route: $(PNR_DIR)/18_hold_SS.odb
+route: $(PNR_DIR)/19_hold_SS.odb
 final: $(PNR_FINAL)/defrag.def $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.gds $(PNR_DIR)/defrag_routed.png
 
 # HAND-OFF VIEWS
