@@ -66,8 +66,13 @@ set middle [expr {$origin + round(([$die xCenter] - $origin) / double($step)) * 
 place_pin -pin_name $north_clock_port -layer $clock_layer -location [list [um $middle] [um [$die yMax]]] -force_to_die_boundary
 
 # HOST, RESETS AND TEST
-set west_names [concat {*}[lmap port $west_ports { dict get $ports $port }]]
-set_io_pin_constraint -pin_names $west_names -region left:*
+# The west edge takes its ports in the order of the settings from south to north, each bus in bit order,
+# so the chip can bring the register port and the test ports in as plain ranges. They keep to the upper
+# part of the edge with tclk last, because tclk runs on from there to the core clock mux at the middle
+# of the north edge and its insertion delay is the longest of the three clocks.
+set west_names [concat {*}[lmap port $west_ports { lsort -dictionary [dict get $ports $port] }]]
+set west_low [um [expr {[$die yMax] - round($west_pin_span * [$die dy])}]]
+set_io_pin_constraint -pin_names $west_names -region left:$west_low-[um [$die yMax]] -group -order
 
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
 

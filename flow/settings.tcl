@@ -75,7 +75,8 @@ set ingress_control_ports {dm_valid dm_slot dm_mfp}
 set egress_control_ports {fab_valid fab_slot fab_mfp}
 set north_clock_port core_clk
 set west_ports {hsel haddr htrans hwrite hsize hburst hprot hmastlock hready hwdata hrdata hreadyout hresp irq
-                hclk hresetn core_rst_n tclk test_mode scan_en scan_in scan_out}
+                core_rst_n hresetn hclk scan_in scan_out scan_en test_mode tclk}
+set west_pin_span 0.4                 ;# upper share of the west edge that holds its ports
 
 # CLOCK TREES
 set host_clock_port hclk
