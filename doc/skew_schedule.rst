@@ -57,8 +57,9 @@ registers, with an east and a west trunk from the ``core_clk`` pin at the
 middle of the north edge and taps at each buffer pair and at the map block.
 Each group is then hung back on its own leaf net behind a chain of buffers
 and delay cells, sized together so that the group's mean arrival at SS meets
-its planned offset from the nominal mean. The chains are sized against
-extracted wires again after routing.
+its planned offset from the nominal mean. The chains are sized on placed
+wires to within 3 ps of the offset, which leaves the rest of the 15 ps
+tolerance to routing. They are not sized again after routing.
 
 Results
 -------

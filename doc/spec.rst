@@ -171,11 +171,13 @@ chain ends on a synchronizer's first stage.
 Floorplan
 ---------
 
-The outline is 5:1 with the long edges north and south. The demapper lies to
-the north and the fabric to the south. The area comes from synthesis at 53%
-starting utilization (cells after the scan swap plus macros, over the core).
-At ``MOVES`` = 16 the synthesized netlist gives 6,080 um2 of cells and
-2,949 um2 of macros, so the core needs about 17,000 um2.
+The outline is 5:1 with the long edges north and south. The ratio holds for
+the die, since the chip places the block by its die boundary and the LEF
+gives that as the block's size. The demapper lies to the north and the fabric
+to the south. The area comes from synthesis at 53% starting utilization
+(cells after the scan swap plus macros, over the core). At ``MOVES`` = 16 the
+synthesized netlist gives 6,080 um2 of cells and 2,949 um2 of macros, so the
+core needs about 17,000 um2.
 
 The outline is frozen with the RTL:
 
@@ -187,27 +189,31 @@ The outline is frozen with the RTL:
      - Height
      - Area
    * - Die
-     - 293.76 um
-     - 61.56 um
-     - 18,084 um2
+     - 299.70 um
+     - 59.94 um (222 rows)
+     - 17,964 um2, 5.00:1
    * - Core
-     - 291.60 um (5,400 sites)
-     - 58.32 um (216 rows)
-     - 17,006 um2
+     - 297.54 um (5,510 sites)
+     - 57.24 um (212 rows)
+     - 17,031 um2
 
-The core starts at (1.08, 2.16) um. The bottom margin puts the macros' M4
-pins on their tracks at the north core edge.
+The core starts at (1.08, 1.08) um, which gives a starting utilization of
+53.02%. The bottom margin of four rows puts the macros' M4 pins on their
+tracks at the north core edge, and the top margin is six rows. The first
+frozen outline had a 5:1 core in a die of 293.76 x 61.56 um (4.77:1), and was
+redrawn at the same area once the die's ratio was fixed as the limit (run
+R10).
 
 West to east: the register port and reset logic, buffer pairs [L0lo L1lo]
 and [L2lo L3lo], the map block, then [L3hi L2hi] and [L1hi L0hi]. The order is
 mirrored so that both buffers of a lane sit at equal distance from the maps.
 
-- Skew buffers stand flush with the north core edge (33.6 um of about 49),
+- Skew buffers stand flush with the north core edge (33.6 um of the core's 57.24 um),
   in R0 or MY only. In each pair the pin edges face a shared channel of at
   least 14 um. Write pins face the ingress side and the read pins (bottom
   9 um) sit next to the south band. Gaps under 14 um are blocked to
   placement, because rows there get no taps.
-- The south band (about 13 um, full length) carries E1 to E3. The lane
+- The south band (23.6 um under the buffers, full length) carries E1 to E3. The lane
   rotation runs there on M2 and M4 inside each half.
 - The eight maps form a 2 x 4 block at the middle of the north edge, pins
   facing a central channel that holds the lookup, the row select, the move
