@@ -119,28 +119,120 @@ route: $(PNR_DIR)/19_hold_SS.odb
 final: $(PNR_FINAL)/defrag.def $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.gds $(PNR_DIR)/defrag_routed.png
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own. The netlist, parasitics, GDS and the
-# constraints with the schedule table are copied beside them.
+# Each mode and corner is written in a session of its own: the timing model, and the constraints with
+# the port delays in numbers. The functional models keep their old names. The netlist, parasitics, GDS,
+# the block's own constraints and the schedule table are copied beside them.
 PNR_VIEWS = $(PNR_DIR)/views
 PNR_VIEW_CORNERS = SS FF
+PNR_VIEW_MODES = func shift
+PNR_VIEW_MODELS = $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/defrag_$(corner).lib $(PNR_VIEWS)/defrag_shift_$(corner).lib)
+PNR_VIEW_SDCS = $(foreach mode,$(PNR_VIEW_MODES),$(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/constraints/defrag_$(mode)_$(corner).sdc))
+PNR_VIEW_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(PNR_DIR)
 
-$(PNR_VIEWS)/defrag_%.lib: $(PNR_FINAL)/defrag.odb $(PNR_FINAL)/defrag.spef flow/views.tcl $(PNR_COMMON) $(PNR_CONSTRAINTS)
+# $(1) mode_corner or corner
+pnr_view_mode = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
+pnr_view_corner = $(lastword $(subst _, ,$(1)))
+
+$(PNR_VIEWS)/defrag_%.lib: $(PNR_FINAL)/defrag.odb $(PNR_FINAL)/defrag.spef flow/views.tcl $(PNR_COMMON) $(PNR_TIMED)
 	@mkdir -p $(PNR_VIEWS) $(PNR_DIR)/logs
 	@rm -f $@
-	set -o pipefail; FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(PNR_DIR) VIEW_CORNER=$* VIEW_DIR=$(PNR_VIEWS) $(PNR_TOOL) flow/views.tcl \
-	    2>&1 | tee $(PNR_DIR)/logs/views_$*.log
+	set -o pipefail; $(PNR_VIEW_ENV) VIEW_MODE=$(call pnr_view_mode,$*) VIEW_CORNER=$(call pnr_view_corner,$*) VIEW_DIR=$(PNR_VIEWS) \
+	    $(PNR_TOOL) flow/views.tcl 2>&1 | tee $(PNR_DIR)/logs/views_$*.log
 	@test -s $@
 
 $(PNR_VIEWS)/defrag.lef: $(PNR_VIEWS)/defrag_SS.lib
 	@test -s $@
 
+$(PNR_VIEWS)/constraints/defrag_%.sdc: $(PNR_FINAL)/defrag.odb $(PNR_FINAL)/defrag.spef flow/views_constraints.tcl $(PNR_COMMON) $(PNR_TIMED)
+	@mkdir -p $(@D) $(PNR_DIR)/logs
+	@rm -f $@
+	set -o pipefail; $(PNR_VIEW_ENV) VIEW_CORNER=$(call pnr_view_corner,$*) \
+	    VIEW_SDC=flow/constraints/defrag_$(call pnr_view_mode,$*).sdc VIEW_SDC_OUTPUT=$@ \
+	    $(PNR_TOOL) flow/views_constraints.tcl 2>&1 | tee $(PNR_DIR)/logs/views_sdc_$*.log
+	@test -s $@
+
 .PHONY: views
-views: $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/defrag_$(corner).lib) $(PNR_VIEWS)/defrag.lef \
-  $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef $(PNR_FINAL)/defrag.gds
+views: $(PNR_VIEW_MODELS) $(PNR_VIEWS)/defrag.lef $(PNR_VIEW_SDCS) $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef $(PNR_FINAL)/defrag.gds
 	@mkdir -p $(PNR_VIEWS)/constraints
 	cp $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef $(PNR_FINAL)/defrag.gds $(PNR_VIEWS)/
 	cp flow/constraints/*.sdc flow/clock_schedule.tsv $(PNR_VIEWS)/constraints/
 	@ls -l $(PNR_VIEWS)
+
+# PLAIN CONSTRAINTS AGAINST THE BLOCK'S OWN
+# Each mode and corner is timed twice on the routed block, with the block's constraints and with the
+# plain ones. The worst setup and hold slack of the block, of each port group and of each port must agree
+# within 1 ps, but an output may come out tighter in the plain constraints.
+VIEWS_CHECK_DIR = $(PNR_DIR)/views_check
+VIEWS_CASE_PORT ?= dm_data[0]
+
+# $(1) mode, $(2) corner, $(3) constraints, $(4) figures, $(5) log, $(6) reference figures for a comparison
+define views_sdc_run
+$(PNR_VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) CHECK_SDC=$(3) CHECK_FIGURES=$(4) $(if $(6),CHECK_REFERENCE=$(6)) \
+  $(PNR_TOOL) flow/checks/views_sdc.tcl > $(5) 2>&1
+endef
+
+.PHONY: views-check views-check-case
+views-check: $(PNR_VIEW_SDCS)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; for mode in $(PNR_VIEW_MODES); do for corner in $(PNR_VIEW_CORNERS); do \
+	  view=$(VIEWS_CHECK_DIR)/$${mode}_$$corner; \
+	  $(call views_sdc_run,$$mode,$$corner,flow/constraints/defrag_$$mode.sdc,$$view.original.tsv,$$view.original.log) \
+	    || { tail -5 $$view.original.log; exit 1; }; \
+	  $(call views_sdc_run,$$mode,$$corner,$(PNR_VIEWS)/constraints/defrag_$${mode}_$$corner.sdc,$$view.plain.tsv,$$view.plain.log,$$view.original.tsv) \
+	    || status=1; \
+	  grep -E '^(func|shift) |^FAIL|^VIEWS SDC' $$view.plain.log || { tail -5 $$view.plain.log; status=1; }; \
+	done; done; exit $$status
+
+# A copy of the functional SS constraints has one input delay 5 ps later, and the check must name that port.
+views-check-case: $(PNR_VIEWS)/constraints/defrag_func_SS.sdc
+	@mkdir -p $(VIEWS_CHECK_DIR)/case
+	python3 tests/cases/views_late_input.py --sdc $< --port '$(VIEWS_CASE_PORT)' --output $(VIEWS_CHECK_DIR)/case/defrag_func_SS.sdc
+	@$(call views_sdc_run,func,SS,flow/constraints/defrag_func.sdc,$(VIEWS_CHECK_DIR)/case/original.tsv,$(VIEWS_CHECK_DIR)/case/original.log) \
+	  || { tail -5 $(VIEWS_CHECK_DIR)/case/original.log; exit 1; }
+	@if $(call views_sdc_run,func,SS,$(VIEWS_CHECK_DIR)/case/defrag_func_SS.sdc,$(VIEWS_CHECK_DIR)/case/plain.tsv,$(VIEWS_CHECK_DIR)/case/plain.log,$(VIEWS_CHECK_DIR)/case/original.tsv); then \
+	    echo "views-check passed an input delay moved by 5 ps"; exit 1; fi
+	@grep -E '^func +SS +(dm_inputs|ports)|^FAIL|^VIEWS SDC' $(VIEWS_CHECK_DIR)/case/plain.log
+	@grep -qF 'FAIL port $(VIEWS_CASE_PORT) setup' $(VIEWS_CHECK_DIR)/case/plain.log \
+	  || { echo "views-check failed, but not on $(VIEWS_CASE_PORT)"; exit 1; }
+	@echo "views-check refused the moved delay of $(VIEWS_CASE_PORT), as it should"
+
+# TIMING MODEL AGAINST THE FLAT BLOCK
+# The block's LEF and model stand in an empty top under the plain constraints of each mode and corner,
+# and the slack of its port groups is compared with the flat block under the same constraints.
+MODEL_CHECK_DIR = $(PNR_DIR)/model_check
+MODEL_CASE_PORT ?= fab_data[0]
+
+# $(1) mode, $(2) corner, $(3) model, $(4) plain constraints, $(5) figures of the flat block, $(6) work folder, $(7) log
+define views_model_run
+$(PNR_VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) MODEL_LIB=$(3) MODEL_LEF=$(PNR_VIEWS)/defrag.lef \
+  MODEL_SDC=$(4) MODEL_FLAT=$(5) MODEL_DIR=$(6) $(PNR_TOOL) flow/checks/views_model.tcl > $(7) 2>&1
+endef
+
+.PHONY: model-check model-check-case
+model-check: $(PNR_VIEW_MODELS) $(PNR_VIEWS)/defrag.lef $(PNR_VIEW_SDCS)
+	@mkdir -p $(MODEL_CHECK_DIR)
+	@status=0; for mode in $(PNR_VIEW_MODES); do for corner in $(PNR_VIEW_CORNERS); do \
+	  view=$(MODEL_CHECK_DIR)/$${mode}_$$corner; \
+	  sdc=$(PNR_VIEWS)/constraints/defrag_$${mode}_$$corner.sdc; \
+	  model=$(PNR_VIEWS)/defrag_$${mode}_$$corner.lib; [ $$mode = func ] && model=$(PNR_VIEWS)/defrag_$$corner.lib; \
+	  $(call views_sdc_run,$$mode,$$corner,$$sdc,$$view.flat.tsv,$$view.flat.log) || { tail -5 $$view.flat.log; exit 1; }; \
+	  $(call views_model_run,$$mode,$$corner,$$model,$$sdc,$$view.flat.tsv,$$view,$$view.model.log) || status=1; \
+	  grep -E '^(func|shift) |^MODEL CHECK' $$view.model.log || { tail -5 $$view.model.log; status=1; }; \
+	done; done; exit $$status
+
+# A copy of the functional SS model has the late arc of one fab_* output 5 ps slower, and the check must
+# name that output.
+model-check-case: $(PNR_VIEWS)/defrag_SS.lib $(PNR_VIEWS)/defrag.lef $(PNR_VIEWS)/constraints/defrag_func_SS.sdc
+	@mkdir -p $(MODEL_CHECK_DIR)/case
+	python3 tests/cases/views_slow_arc.py --lib $< --pin '$(MODEL_CASE_PORT)' --output $(MODEL_CHECK_DIR)/case/defrag_SS.lib
+	@$(call views_sdc_run,func,SS,$(PNR_VIEWS)/constraints/defrag_func_SS.sdc,$(MODEL_CHECK_DIR)/case/flat.tsv,$(MODEL_CHECK_DIR)/case/flat.log) \
+	  || { tail -5 $(MODEL_CHECK_DIR)/case/flat.log; exit 1; }
+	@if $(call views_model_run,func,SS,$(MODEL_CHECK_DIR)/case/defrag_SS.lib,$(PNR_VIEWS)/constraints/defrag_func_SS.sdc,$(MODEL_CHECK_DIR)/case/flat.tsv,$(MODEL_CHECK_DIR)/case,$(MODEL_CHECK_DIR)/case/model.log); then \
+	    echo "model-check passed an arc made 5 ps slower"; exit 1; fi
+	@grep -E '^func +SS|^MODEL CHECK' $(MODEL_CHECK_DIR)/case/model.log
+	@grep -qE '^func +SS +fab_outputs setup .* $(subst [,\[,$(subst ],\],$(MODEL_CASE_PORT))) +FAIL$$' $(MODEL_CHECK_DIR)/case/model.log \
+	  || { echo "model-check failed, but not on $(MODEL_CASE_PORT)"; exit 1; }
+	@echo "model-check refused the slower arc of $(MODEL_CASE_PORT), as it should"
 
 # EXTRACTION AGAINST SIGN-OFF
 # Hold slack at each endpoint with the flow's extraction and with the parasitics of the last sign-off run,
