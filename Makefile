@@ -42,4 +42,4 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 own-checks:
-	$(MAKE) --no-print-directory scan-sim scan-sim-case xcheck xcheck-case targets targets-case check-pins check-pins-case check-pins-doc THREADS=$(THREADS)
+	$(MAKE) --no-print-directory scan-sim scan-sim-case xcheck xcheck-case targets targets-case check-pins check-pins-case check-pins-doc views-check views-check-case model-check-case THREADS=$(THREADS)
