@@ -64,11 +64,12 @@ tolerance to routing. They are not sized again after routing.
 Results
 -------
 
-Measured at SS on the routed layout of run R7 (commit d27420f), two ways: by
-the flow's final report, on the flow's own extraction with the mean of early
-and late arrivals (nominal mean 270.2 ps), and by ``make targets``, on
-sign-off's SS parasitics with late arrivals (nominal mean 296.4 ps). All
-figures are in ps from the nominal mean.
+Measured at SS on the routed layout of run R16 (commit f91e2d7), two ways:
+by the flow's final report, on the flow's own extraction with the mean of
+early and late arrivals (nominal mean 274.4 ps), and by ``make targets``, on
+sign-off's SS parasitics with late arrivals (nominal mean 301.6 ps). All
+figures are in ps from the nominal mean. The target script also lists every
+member of a group, and the last column gives the least and greatest member.
 
 .. list-table::
    :header-rows: 1
@@ -79,30 +80,37 @@ figures are in ps from the nominal mean.
      - Error
      - ``make targets``
      - Error
+     - Members
    * - Map macros
      - -60.0
-     - -54.4
-     - +5.6
-     - -63.6
-     - -3.6
+     - -57.0
+     - +3.0
+     - -66.3
+     - -6.3
+     - -68.9 to -63.5
    * - Buffer write clocks
      - -50.0
-     - -51.0
-     - -1.0
-     - -57.4
-     - -7.4
+     - -48.9
+     - +1.1
+     - -55.1
+     - -5.1
+     - -57.6 to -53.1
    * - Buffer read clocks
      - -50.0
-     - -51.0
-     - -1.0
-     - -57.5
-     - -7.5
+     - -50.3
+     - -0.3
+     - -56.5
+     - -6.5
+     - -60.2 to -53.0
    * - Read-pointer loop registers
      - +20.0
-     - +25.4
-     - +5.4
-     - +23.3
-     - +3.3
+     - +22.0
+     - +2.0
+     - +19.9
+     - -0.1
+     - +18.9 to +21.5
 
-Every group meets its entry within 15 ps in both. The unscheduled skew of
-``core_clk`` is 30.5 ps in the flow report and 38.4 ps in ``make targets``.
+Every group meets its entry within 15 ps in both, and no member lies more
+than 10.2 ps from its entry. The unscheduled skew of ``core_clk`` is 42.5 ps
+in the flow report and 50.8 ps in ``make targets``; that of ``tclk`` in
+shift mode is 50.8 ps by the target script.

@@ -92,6 +92,69 @@ tree. A record of each run that decided something stands beside this table.
      - 0
      - 0
      - same layout as R7; outline goals pass
+   * - R10
+     - 3e9e6cc, ``make final``
+     - GDS
+     - +59.2 (flow)
+     - 0
+     - +25.5 (flow)
+     - 0
+     - 0 router markers
+     - die 299.70 x 59.94 um; hold buffers 6.73%
+   * - R11
+     - f6a8f13 with a 5 ps routed hold margin, ``make final``, sign-off layout checks
+     - GDS, sign-off in part
+     - +64.0
+     - 0
+     - +16.4
+     - 0
+     - 0 router markers
+     - 47,387 cells; hold buffers 3.62%
+   * - R12
+     - be165a1, ``make final``
+     - GDS
+     - +47.5 (flow)
+     - 0
+     - +17.0 (flow)
+     - 0
+     - 0 router markers
+     - 47,773 cells; hold buffers 3.93%
+   * - R13
+     - a7a3ae8, ``make final``, whole sign-off run
+     - GDS, sign-off
+     - +64.2
+     - 0
+     - +16.6
+     - 0
+     - 0
+     - 47,750 cells; hold buffers 3.91%; record failed on cell area
+   * - R14
+     - debce74 with the pointer copies fenced, ``make final`` in a scratch copy
+     - GDS
+     - +40.2 (flow)
+     - 0
+     - +18.0 (flow)
+     - 0
+     - 0 router markers
+     - not kept
+   * - R15
+     - ee339b8 with the west ports in bus order, ``make final``
+     - GDS
+     - +35.3 (flow)
+     - 0
+     - +17.7 (flow)
+     - 0
+     - 0 router markers
+     - tclk insertion 353.0 ps, over the limit
+   * - R16
+     - f91e2d7, ``make final``, ``signoff run --record``, own checks; SIGNOFF PASS
+     - GDS, sign-off, own checks
+     - +37.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 47,236 cells; hold buffers 3.41%; 6,946 um2
 
 Records
 -------
@@ -100,3 +163,7 @@ Records
 - ``r4_r5_signoff.rst``: the first whole sign-off runs, and what the second fixed.
 - ``r6_r7_signoff.rst``: gate-level simulation, IR drop, and the first passing run.
 - ``r8_release.rst``: the whole build from a clean checkout, twice.
+- ``r10_r16_outline_hold.rst``: the 5:1 die, hold repair per corner, the test
+  clock trim and the west pin order.
+- ``r14_pointer_copies.rst``: the read-pointer copies beside their buffer
+  pairs, not kept, and the cause of the setup loss between R6 and R7.

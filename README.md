@@ -12,37 +12,38 @@ level, `defrag`, in ASAP7 at 1.0625 GHz, with 16 SRAM macros.
 
 ![Routed layout](doc/images/defrag_routed.png)
 
-**Signed off.** `make signoff` from a clean checkout of commit de3d243 (run
-R9, and before it R8 on commit 22e7e71) rebuilt the block, ended SIGNOFF
-PASS with 29 checks passed, and the project's own checks passed. Its layout is identical to that of run R7
-(commit d27420f), whose figures are quoted below unless a row names another. The SRAM
-views are typical-only models, so timing through the macros, power and IR
-drop are estimates.
+**Signed off.** `make signoff` from a clean checkout of commit 3e18432 (run
+R17) rebuilt the block on its 5:1 die, ended SIGNOFF PASS, and the project's
+own checks passed. Its layout is that of run R16 (commit f91e2d7), whose
+figures are quoted below unless a row names another. The SRAM views are
+typical-only models, so timing through the macros, power and IR drop are
+estimates.
 
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `core_clk` | 941 ps | setup slack +52.0 ps at SS, every mode | sign-off R7, slack |
-| Hold at SS and FF, both modes | >= 0 | +24.0 ps worst (shift, SS) | sign-off R7, slack |
-| Throughput | >= 544 Gb/s | 544.1 Gb/s | sign-off R7, bench workload |
-| Latency apart from alignment delay | <= 10 cycles | 7 cycles (71 at D = 64) | sign-off R7, bench workload |
-| Insertion delay per domain | <= 350 ps | core_clk 320.9, hclk 137.5 ps; tclk 312.9 ps | `make targets` on R7; tclk from the flow's final report |
-| Unscheduled skew per domain | <= 80 ps | core_clk 38.4, hclk 2.1 ps; tclk 39.9 ps | `make targets` on R7; tclk from the flow's final report |
-| Skew schedule, each group's mean | within 15 ps | maps -3.6, write clocks -7.4, read clocks -7.5, pointer copies +3.3 ps off | `make targets` on R7 |
-| Hold buffers | < 10% of cell area | 6.97% (7,303 cells, 502.2 um2) | `make targets` on R7 |
-| SLVT share | <= 32% of cells | 6.86% | `make targets` on R7 |
-| Static IR drop per rail | <= 3% | VDD 1.30%, VSS 1.36% (estimate) | sign-off R7, ir |
-| Starting utilization | 53% | 53.10% | `make targets` on R7 |
-| Size | about 50,000 instances placed | 51,204 placed cells (38,049 after synthesis, MOVES = 16) | sign-off R7, placement and size |
-| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond the stock ones, LVS clean | sign-off R7 |
-| Outline | 5:1, frozen | die 293.76 x 61.56 um, core 291.60 x 58.32 um | frozen with the RTL |
+| Clock `core_clk` | 941 ps | setup slack +37.3 ps at SS, every mode | sign-off R16, slack |
+| Hold at SS and FF, both modes | >= 0 | +17.2 ps worst (func and shift, FF); +48.8 ps at SS | sign-off R16, slack |
+| Throughput | >= 544 Gb/s | 544.1 Gb/s | sign-off R16, bench workload |
+| Latency apart from alignment delay | <= 10 cycles | 7 cycles (71 at D = 64) | sign-off R16, bench workload |
+| Insertion delay per domain | <= 350 ps | core_clk 323.1, hclk 145.2, tclk 343.5 ps | `make targets` on R16 |
+| Unscheduled skew per domain | <= 80 ps | core_clk 50.8, hclk 1.8, tclk 50.8 ps | `make targets` on R16 |
+| Skew schedule, each group's mean | within 15 ps | maps -6.3, write clocks -5.1, read clocks -6.5, pointer copies -0.1 ps off | `make targets` on R16 |
+| Hold buffers | < 10% of cell area | 3.41% (3,374 cells, 237.0 um2) | `make targets` on R16 |
+| SLVT share | <= 32% of cells | 4.27% | `make targets` on R16 |
+| Static IR drop per rail | <= 3% | VDD 1.33%, VSS 1.38% (estimate) | sign-off R16, ir |
+| Starting utilization | 53% | 53.02% | `make targets` on R16 |
+| Size | about 50,000 instances placed | 47,236 placed cells (38,049 after synthesis, MOVES = 16) | sign-off R16, placement and size |
+| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond the stock ones, LVS clean | sign-off R16 |
+| Outline | 5:1, frozen | die 299.70 x 59.94 um (5.00:1, 17,964 um2), core 297.54 x 57.24 um | sign-off R16, goals |
 
-`make targets` reads sign-off's SS parasitics and takes late arrivals at SS.
-The tclk rows come from the flow's own clock figures in the last layout stage,
-because the target script reads the functional constraints only. Power on
-the workload is 119.3 mW at TT (sign-off R7), of which 103 mW is the SRAMs'
-Liberty power plus the specification's per-macro figures.
+`make targets` reads sign-off's SS parasitics and takes late arrivals at SS,
+in a functional pass for `core_clk` and `hclk` and a shift pass for `tclk`.
+Each schedule group's members are listed too: the widest group, the read
+clocks, spreads 7.2 ps. Power on the workload is 118.9 mW at TT (sign-off R16), of
+which 103 mW is the SRAMs' Liberty power plus the specification's per-macro
+figures.
 
 ## What is closed and what is open
 
@@ -52,28 +53,42 @@ Closed:
   table (`doc/`), with every review finding covered by a run.
 - RTL freeze at commit 8805c74, with the outline in the specification. From
   there an RTL change needs a reason from a report, a review or a failing test.
+- Outline on a 5:1 die at 53.0% starting utilization, held by the
+  specification's limits on die area and aspect (R10 to R16).
 - Full-size RTL at MOVES = 16, self-checking testbench of twelve runs from the
   interface note, passing on the RTL and on the synthesized and routed
   netlists from four starts each. Coverage is 100% of lines and 99.6% of
-  branches (R7). Mutants are caught 29 of 30 over all modules and 20 of 20 in
-  control logic (`signoff run --only bench,mutants` on commit fa90a24). The
-  one survivor is equivalent (see `tb/README.rst`).
+  branches, and mutants are caught 29 of 30 over all modules and 20 of 20 in
+  control logic (R16). The one survivor is equivalent (see `tb/README.rst`).
 - Constraints for `func` and `shift`, layout from floorplan to GDS with scan
-  stitched into 16 chains, and hand-off views (`make views`: GDS, LEF, a
-  Liberty model per corner, netlist, SPEF and the constraints).
+  stitched into 16 chains, hold repaired on the routed wires one corner at a
+  time (3.41% of the cell area, from 6.97% in R7), and hand-off views (`make
+  views`: GDS, LEF, a Liberty model per mode and corner, netlist, SPEF, the
+  block's constraints and plain SDC per mode and corner with the skew
+  schedule). See [doc/integration.rst](doc/integration.rst).
 - Own checks: the scan shift simulation through every chain, the four-state
   check that no control output is unknown after reset, the floorplan and scan
-  check, and the target script, each seen to fail on a bad input.
+  check, the target script (both modes), the pin check of the abstract
+  against the routed layout, and the check that the plain constraints time
+  the block as its own do, each seen to fail on a bad input.
 - Flat timing across a hierarchy does not apply: the block is one level.
 
 Open:
 
+- `make model-check` fails: the Liberty model gives `hresp` 13.6 ps less hold
+  slack at SS (6.9 ps at FF) than the flat block, over its 3 ps tolerance,
+  because the model writer takes two inputs of the gate ahead of `hresp` as
+  switching together. The model is pessimistic there; every other arc
+  compared agrees within 1.6 ps (R16).
+- tclk's insertion delay is 343.5 ps against 350 ps. tclk enters on the west
+  edge and reaches the core clock mux at the middle of the north edge about
+  30 ps after `core_clk` does.
+- Placed cells are 47,236, under the requirements' figure of about 50,000,
+  since hold repair per corner needs fewer buffers. Nothing was added to make
+  up the count.
 - Scan chains are balanced within each clock (15 chains of 532 or 533 flops on
   `core_clk`), while the `hclk` chain holds 128 flops, because the `hclk`
   flops have a chain of their own.
-- The hold margin of the repair stages is 30 ps at both corners, because the
-  flow reads each mode's constraints once for both corners. A repair stage per
-  corner would need fewer hold buffers, and is not written.
 - The figures of timing through the SRAMs, power and IR drop rest on
   typical-only SRAM views, and are estimates.
 
@@ -90,8 +105,10 @@ scan check, the equivalence proof of the stitched netlist against the RTL,
 and `signoff run --early` on the placed design. `make signoff` rebuilds the
 block from a clean checkout to GDS and runs the whole sign-off and the
 project's own checks (scan shift simulation, four-state reset check, target
-measurements). Targets of their own: `make synth`, `make place`, `make
-final`, `make views`, `make scan-sim`, `make xcheck`, `make targets`.
+measurements, pin, constraint and model checks). Targets of their own:
+`make synth`, `make place`, `make final`, `make views`, `make scan-sim`,
+`make xcheck`, `make targets`, `make check-pins`, `make views-check`, `make
+model-check`, `make compare-extraction`.
 
 The project needs the `signoff` command installed on the machine, which is
 the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
