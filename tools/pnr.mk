@@ -92,8 +92,8 @@ $(eval $(call pnr_stage,19_hold_SS,flow/hold_repair.tcl,$(PNR_DIR)/18_hold_FF.od
 $(eval $(call pnr_stage,20_finish,flow/finish.tcl,$(PNR_DIR)/19_hold_SS.odb $(PNR_TIMED),$(PNR_FINAL)/defrag.odb))
 
 # Hold is repaired on the routed database one corner at a time, the fast corner first.
-$(PNR_DIR)/18_hold_FF.odb: PNR_ENV += HOLD_CORNER=FF HOLD_INPUT=17_test_clock_trim HOLD_OUTPUT=18_hold_FF
-$(PNR_DIR)/19_hold_SS.odb: PNR_ENV += HOLD_CORNER=SS HOLD_INPUT=18_hold_FF HOLD_OUTPUT=19_hold_SS
+$(PNR_DIR)/18_hold_FF.odb: private PNR_ENV += HOLD_CORNER=FF HOLD_INPUT=17_test_clock_trim HOLD_OUTPUT=18_hold_FF
+$(PNR_DIR)/19_hold_SS.odb: private PNR_ENV += HOLD_CORNER=SS HOLD_INPUT=18_hold_FF HOLD_OUTPUT=19_hold_SS
 
 # The last stage writes the DEF, the netlist and the parasitics beside the database.
 $(PNR_FINAL)/defrag.def $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef: $(PNR_FINAL)/defrag.odb
