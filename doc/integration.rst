@@ -3,64 +3,107 @@ Integration notes
 
 Drywall-DEFRAG is delivered as one hardened level, ``defrag``, placed twelve
 times on the chip, once behind each 400G line port's OPUC4 demapper. These
-notes give what the chip level needs to place, feed, clock and time it.
+notes give what the chip level needs to place, feed, clock and time it. The
+figures come from run R16 (commit f91e2d7), whose layout ``make signoff``
+rebuilt unchanged in run R17.
 
-Neighbours and pin order
-------------------------
+Outline and neighbours
+----------------------
 
-The outline is 5:1, with the long edges north and south. The demapper must
-sit to the north and the fabric interface to the south, because the pins are
-ordered to match the buffers under them:
+The block is a 5:1 rectangle of 299.70 x 59.94 um (17,964 um2) with the long
+edges north and south. The LEF gives this as its size. It uses M1 to M7 for
+signals and M8 and M9 for its supply grid, so the chip must keep its own
+wires out of M1 to M9 over the block except where it meets the M9 supply
+pins.
+
+The demapper must sit to the north and the fabric interface to the south,
+because the data pins are ordered to match the skew buffers under them:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins, west to east
-   * - North
-     - ``dm_data`` bits [63:0] of lanes 0, 1, 2, 3 (each over its own
-       low-half buffer), then ``dm_valid``, ``dm_slot``, ``dm_mfp`` and
-       ``core_clk`` at the middle, then bits [127:64] of lanes 3, 2, 1, 0.
-   * - South
+     - Pins, in order
+   * - North, west to east
+     - ``dm_data`` bits [63:0] of lanes 0, 1, 2 and 3, each over its own
+       low-half buffer, then ``dm_valid``, ``dm_slot`` and ``dm_mfp`` lane by
+       lane over the map block with ``core_clk`` at the middle (x = 149.87
+       um), then bits [127:64] of lanes 3, 2, 1 and 0.
+   * - South, west to east
      - ``fab_*`` in the same order as the north edge.
-   * - West
-     - AHB-Lite, ``irq``, ``hclk``, ``hresetn``, ``core_rst_n``, ``tclk``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``.
+   * - West, south to north
+     - AHB-Lite (``hsel`` to ``hresp``) and ``irq``, ``core_rst_n``,
+       ``hresetn``, ``hclk``, ``scan_in``, ``scan_out``, ``scan_en``,
+       ``test_mode`` and ``tclk``, every bus in bit order, between y = 38.0
+       and 50.7 um.
    * - East
      - None.
 
 The demapper must drive lane l's low half from above the low-half buffer
 pairs and its high half from above the high-half pairs. A demapper that
 delivers a lane's 128 bits from one place costs a crossing of half the block
-on every data bit.
+on every data bit. The pin table below gives every pin's layer and place. It
+is generated from the LEF by ``make pins-doc``, and ``make check-pins``
+holds the LEF's pins to the routed DEF in name, layer and place.
 
-Clocks and resets
------------------
+.. include:: pins.rst
+
+Clocks
+------
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip balances each clock pin of the block against the launching and
+capturing registers outside it with the mean arrivals below as the block's
+insertion delay. The figures are sign-off's, on the routed block.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Requirement
+     - Period
+     - Mean arrival at the registers, SS / FF
+     - Latest arrival at SS, with 5% OCV
    * - ``core_clk``
-     - 941 ps from the line PLL. Insertion inside the block is at most
-       350 ps. The chip balances the block's clock pin against the demapper's
-       and the fabric's launching registers, because the port budgets count
-       from the mean arrival at the block's port registers.
+     - 941 ps, from the line PLL
+     - 274.8 / 174.7 ps
+     - 323.1 ps
    * - ``hclk``
-     - 2.0 ns, asynchronous to ``core_clk``.
+     - 2.0 ns, asynchronous to ``core_clk``
+     - 130.4 / 76.9 ps
+     - 145.2 ps
    * - ``tclk``
-     - 4.0 ns, scan shift only.
-   * - ``core_rst_n``, ``hresetn``
-     - Asynchronous assertion, each held for at least four cycles of its
-       own clock. Each is released inside the block on its own clock, so the
-       chip may release them in any order.
+     - 4.0 ns, scan shift only
+     - 292.3 / 193.8 ps
+     - 343.5 ps
+
+In shift mode ``test_mode`` = 1 passes ``tclk`` to both trees through the
+clock muxes. A chain of delay cells ahead of the ``hclk`` mux brings the
+``hclk`` registers to the mean arrival of the core registers at SS (+1.5 ps),
+and leaves them 30 ps early at FF. The macros' clocks and the read-pointer
+registers run at planned offsets from the other registers, as the skew
+schedule below gives. None of this needs any action at the chip level.
+
+Resets
+------
+
+``core_rst_n`` and ``hresetn`` are asserted asynchronously and must each be
+held for at least four cycles of the block's own clock in that domain, so
+that the synchronizers without reset flush. Each is released inside the block
+on its own clock, so the chip may release them in any order. The register
+port answers an access to the core's registers with ERROR while
+HOST_STATUS[0] (``core_awake``) reads 0, so software polls that bit after a
+core reset before it writes the maps and the source-lane table. A core reset
+alone drops traffic and holds ``fab_valid`` low until the host restores the
+table. An AHB reset alone leaves traffic and moves running.
+
+In shift mode ``test_mode`` holds both domains out of reset, and the resets
+keep only a bound on their wires.
 
 Port budgets
 ------------
 
 The block's constraints give the neighbours these budgets, counted from the
-mean clock arrival at the block's port registers.
+mean clock arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -68,29 +111,80 @@ mean clock arrival at the block's port registers.
    * - Ports
      - Budget outside the block
    * - ``dm_*``
-     - Inputs arrive at most 380 ps after the clock edge.
+     - Inputs arrive at most 380 ps after the clock edge, and not before it.
    * - ``fab_*``
-     - Outputs must be captured with 420 ps of external delay.
+     - Outputs must be captured with 420 ps of external delay, and no hold
+       requirement beyond the edge.
    * - AHB-Lite and ``irq``
      - 1.0 ns in and out, against ``hclk``.
+   * - ``core_rst_n``, ``hresetn``
+     - Bounded by one period of their clock as a wire, with no budget.
    * - Test ports
      - 1.0 ns in and out, against ``tclk``, in shift mode.
 
 Each port is driven by the equivalent of ``BUFx4_ASAP7_75t_R`` and loaded by
-4 fF.
+4 fF. The worst slack at the ports in R16 was +148.5 ps on ``dm_*`` setup and
++101.2 ps on ``fab_*`` setup at SS, and +25.1 ps on ``fab_*`` hold at FF.
 
-Power
------
+Skew schedule
+-------------
 
-The block's supply pins are on M9. The chip grid must feed them where its
-straps cross the pins. The block holds its own static drop within its share of
-the chip's 3% per rail, and the drops of the two levels add.
+The 16 macros and the read-pointer loop registers are clocked apart from the
+other registers of ``core_clk``, on purpose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Offset
+     - Measured at SS
+     - Reason
+   * - Map macros, ``clk``
+     - -60 ps
+     - -66.3 ps
+     - Hold on the 36 inputs of each map without a buffer on every pin.
+   * - Buffer write clocks, ``wclk``
+     - -50 ps
+     - -55.1 ps
+     - Hold on write address, data and enable.
+   * - Buffer read clocks, ``rclk``
+     - -50 ps
+     - -56.5 ps
+     - Hold on read address and enable. The read data leaves earlier, which
+       the registers under the read pins take as setup margin.
+   * - Read-pointer copies
+     - +20 ps
+     - +19.9 ps
+     - Hold margin into the early read clocks.
+
+The schedule lies wholly inside the block, and none of these pins is reached
+from a port, so no port budget depends on it. The table of offsets is
+delivered with the constraints (``clock_schedule.tsv``), and the skew
+schedule note gives its derivation and every member's arrival.
+
+Power and IR drop
+-----------------
+
+The supply pins are vertical M9 straps, 25 for ``VDD`` and 25 for ``VSS``,
+1.6 um wide at a 12 um pitch, over the whole height of the core. The chip grid
+must meet them where its own straps cross them, on as many straps as it can,
+because the block's grid was analysed with every strap fed.
+
+The block uses 118.9 mW at TT on the sustained workload, of which 103 mW is
+the SRAMs, counted at their Liberty power plus the specification's 1 mW per
+map and 3 mW per buffer. Its own static drop is 1.33% on ``VDD`` and 1.38% on
+``VSS``, with ideal supplies at its pins, worst at the standby map of lane 0.
+The drops of the two levels add, so the chip grid must hold its drop to the
+block's pins within 1.6% of the supply to keep the 3% per rail. These figures
+rest on typical-only SRAM views and are estimates.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/pnr/views`` from the routed
-database.
+database. Each timing model and each set of plain constraints is written in a
+session of its own, with one corner loaded, so the fast model carries the fast
+clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -101,25 +195,80 @@ database.
      - Layout with the cells merged in. The SRAM cells are empty, since the
        kit has no layout for them.
    * - ``defrag.lef``
-     - Abstract with pins and obstructions on every layer the block uses.
+     - Abstract of 299.70 x 59.94 um with pins and obstructions on every
+       layer the block uses.
    * - ``defrag_SS.lib``, ``defrag_FF.lib``
-     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C). Each
-       corner is written in a session of its own, so the fast model carries
-       the fast clock-to-output.
+     - Timing models of the ``func`` mode at SS (0.63 V, 100 C) and FF
+       (0.77 V, 0 C).
+   * - ``defrag_shift_SS.lib``, ``defrag_shift_FF.lib``
+     - Timing models of the ``shift`` mode, which carry the ``tclk`` arcs of
+       the scan ports.
    * - ``defrag.v``
      - Routed netlist, without fill and tap cells.
    * - ``defrag.spef``
-     - Parasitics of the routed block.
-   * - ``constraints/``
-     - The ``func`` and ``shift`` constraints with their derate and boundary
-       files, and the skew schedule table. They source the sign-off
-       command's SDC helper, which sets the port delays from the mean clock
-       arrival at the port registers, so they are read where that command is
-       installed.
+     - Parasitics of the routed block. One set of rules serves both corners.
+   * - ``constraints/defrag_func_SS.sdc`` and the three others
+     - Plain SDC for each mode and corner, in which the port delays are
+       figures: the reference register's late clock arrival is added to each
+       ``-max`` input delay and its early arrival to each ``-min``, and output
+       delays are taken the same way with the shared clock path credited.
+       Clocks, case analysis, exceptions, derates and loads are as in the
+       block's own constraints.
+   * - ``constraints/defrag_func.sdc``, ``defrag_shift.sdc`` and the files
+       they read
+     - The block's own constraints, as sign-off reads them. They need the
+       sign-off command's SDC helper.
+   * - ``constraints/clock_schedule.tsv``
+     - The skew schedule.
 
-The timing models are written from the functional constraints without the
-driving cell, so that no input arc counts it, and with the block's own 5% OCV
-and the 10% derate of the typical-only SRAM views inside their arcs. The chip
-level should therefore apply no further derate to the models' arcs. Exceptions
-with ``-to`` or ``-through`` are left out of the models, which makes the
-bounds on ``scan_out`` tighter than in the block, never looser.
+``make views-check`` times the routed block once with its own constraints and
+once with the plain ones, in each mode and corner. In R16 the worst setup and
+hold slack agreed exactly, every port group within 0.06 ps, and no port was
+looser by more than 0.5 ps. Outputs whose driving registers share different
+lengths of clock path with the reference register come out tighter in the
+plain constraints, by up to 6.3 ps (``hrdata`` hold at SS), because each
+output takes the least credit of its registers.
+
+What the views leave out
+------------------------
+
+- The timing models' delay arcs carry no OCV derate, while their setup and
+  hold arcs do. Apply the 5% derate of the plain constraints at the chip
+  level. Without it the models came out up to 32 ps optimistic on the
+  ``fab_*``, ``hrdata`` and ``scan_out`` arcs at SS.
+- The models leave out exceptions with ``-to`` or ``-through``. The only such
+  exceptions at the ports are the bounds on ``scan_out`` in ``func`` mode,
+  which the plain constraints bring back.
+- No port path reaches or leaves an SRAM, so no arc of the models holds the
+  typical-only SRAM timing. Timing through the SRAMs stays inside the block,
+  where it is an estimate.
+- The plain constraints follow the layout tool's timer, which credits the
+  shared clock path on outputs. The sign-off command's timer reads output
+  budgets without that credit and from another reference register, which gave
+  about 28 ps more setup slack on ``fab_*`` at SS in one comparison (``func``
+  mode at SS only). The plain constraints are the tighter of the two.
+
+``make model-check`` places the LEF and the Liberty model in an empty top
+under the plain constraints and compares the worst slack of each port group
+with the flat block under the same constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Arcs within 1.6 ps
+     - Outside the 3 ps tolerance
+   * - ``func``, SS
+     - ``dm_*``, ``fab_*``, AHB inputs, ``hrdata``, ``scan_in``, ``scan_out``
+     - ``hresp`` hold: the model 13.6 ps pessimistic
+   * - ``func``, FF
+     - as at SS
+     - ``hresp`` hold 6.9 ps and setup 3.7 ps pessimistic
+   * - ``shift``, SS and FF
+     - every port group
+     - none
+
+The model writer takes the two inputs of the gate ahead of ``hresp`` that
+carry one signal as switching together, which the flat timing does not. The
+model is pessimistic there, so the check fails and the difference is left as
+it is.

@@ -1,5 +1,5 @@
 R10 to R16: the 5:1 die, hold repair per corner and the test clock
-=================================================================
+==================================================================
 
 The limits now hold the outline as the die's area (17,900 to 18,350 um2) and
 its aspect (4.95 to 5.05). The frozen outline had a 5:1 core in a die of

@@ -1,5 +1,5 @@
 R14: read-pointer copies beside their buffer pairs, and the R6 to R7 setup loss
-==============================================================================
+===============================================================================
 
 The read pointer has four copies so that each can sit beside the buffer pair
 whose read addresses it drives. Global placement puts all four in the middle
