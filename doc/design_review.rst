@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had no part in it
-and were given only the requirements and the plan. Each finding below came
-with a failing case worked through by hand. A second reading of the plan
-against the requirements followed, with five more cases (R2-1 to R2-5). The
-table keeps the case, its severity, the fix now in the specification, and the
-run that covers it. Runs are named as in the testbench's run list.
+The architecture was reviewed independently before any design work. Each
+finding below came with a failing case worked through by hand. A second review
+followed, with five more cases (R2-1 to R2-5). The table gives the case, its
+severity, the fix now in the specification, and the run that covers it. Runs
+are named as in the Drywall-DEFRAG testbench note (section Runs).
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +53,7 @@ run that covers it. Runs are named as in the testbench's run list.
        count is 36 inputs a map.
      - mapwrite
    * - DR-5
-     - D = 100, first write after a core reset at row 60: the pointer read
+     - D = 100, first write after a core reset at row 60. The pointer read
        rows 0 to 59 with blocks from before the reset, and an identity table
        sent slots from their old lanes.
      - serious
@@ -72,12 +71,12 @@ run that covers it. Runs are named as in the testbench's run list.
      - hostreset, corereset
    * - DR-7
      - The size estimate was about 25,000 placed instances at 16 moves, half
-       of the required 50,000.
+       of the specification's 50,000.
      - serious
-     - The requirement stays the target. The count of the first synthesis
-       sets MOVES within 4 to 16, and any gap left is a listed miss with its
-       figure and cause. No padding.
-     - first synthesis record in runs/
+     - The specification's figure stays the target. The count of the first
+       synthesis sets MOVES within 4 to 16, and any gap left is a listed miss
+       with its figure and cause. No padding.
+     - run record R1 and R2
    * - DR-8
      - The map path summed to 683 ps with the typical-only macro derate, not
        661.
@@ -101,16 +100,16 @@ run that covers it. Runs are named as in the testbench's run list.
    * - R2-1
      - The window was D - 128 + s < delta < D - s. A new copy written at
        phase ref + s - delta is read at ref - D, so the upper limit is D + s.
-       With D = 60 and s = -20 the plan accepted delta 60 and overwrote an
-       unread block of another client; with s = +20 it refused a legal move.
+       With D = 60 and s = -20 that window accepted delta 60 and overwrote an
+       unread block of another client. With s = +20 it refused a legal move.
      - serious
      - The window is D - 124 <= offset - s <= D - 4 (4 rows of margin each
        side). The bench derives acceptance from write and read times.
      - window
    * - R2-2
-     - Two paths 80 rows apart: a move from the early to the late path needs
-       D > 80, one from late to early needs D < 48, so no single D serves
-       both while every client starts at offset 0.
+     - With two paths 80 rows apart, a move from the early to the late path
+       needs D > 80 and one from late to early needs D < 48, so no single D
+       serves both while every client starts at offset 0.
      - serious
      - The host loads each client's offset at first assignment against one
        reference. A move checks old offset plus delta, so early and late
@@ -121,7 +120,7 @@ run that covers it. Runs are named as in the testbench's run list.
        the pointer still read rows not written since the reset, and a lane
        leading the reference had its first blocks dropped during the reset.
      - serious
-     - After each load and each jump of the pointer, fab_valid stays low
+     - After each load and each jump of the pointer, ``fab_valid`` stays low
        for 128 advances, whatever the table holds.
      - corereset
    * - R2-4
@@ -132,10 +131,10 @@ run that covers it. Runs are named as in the testbench's run list.
        once in five core cycles.
      - failing
    * - R2-5
-     - A core reset of four cycles during a request: the running core saw
-       the old request after its reset and executed the write, which the
+     - A core reset of four cycles came during a request. The running core
+       saw the old request after its reset and made the write, which the
        host was told had failed.
      - serious
      - After a core reset the core waits to see the request low. The port
-       drops its request when core_awake falls.
+       drops its request when ``core_awake`` falls.
      - corereset

@@ -159,8 +159,9 @@ other registers of ``core_clk``, on purpose:
 
 The schedule lies wholly inside the block, and none of these pins is reached
 from a port, so no port budget depends on it. The table of offsets is
-delivered with the constraints (``clock_schedule.tsv``), and the skew
-schedule note gives its derivation and every member's arrival.
+delivered with the constraints (``clock_schedule.tsv``). The Skew schedule
+note gives its derivation, and every member's arrival in its Results
+section.
 
 Power and IR drop
 -----------------
@@ -209,15 +210,15 @@ clock-to-output.
      - Parasitics of the routed block. One set of rules serves both corners.
    * - ``constraints/defrag_func_SS.sdc`` and the three others
      - Plain SDC for each mode and corner, in which the port delays are
-       figures: the reference register's late clock arrival is added to each
+       figures. The reference register's late clock arrival is added to each
        ``-max`` input delay and its early arrival to each ``-min``, and output
-       delays are taken the same way with the shared clock path credited.
+       delays are taken the same way with the common clock path credited.
        Clocks, case analysis, exceptions, derates and loads are as in the
        block's own constraints.
    * - ``constraints/defrag_func.sdc``, ``defrag_shift.sdc`` and the files
        they read
-     - The block's own constraints, as sign-off reads them. They need the
-       sign-off command's SDC helper.
+     - The block's own constraints, as sign-off reads them. They source the
+       port budget procedure of the sign-off command (``at_mean_arrival``).
    * - ``constraints/clock_schedule.tsv``
      - The skew schedule.
 
@@ -243,7 +244,7 @@ What the views leave out
   typical-only SRAM timing. Timing through the SRAMs stays inside the block,
   where it is an estimate.
 - The plain constraints follow the layout tool's timer, which credits the
-  shared clock path on outputs. The sign-off command's timer reads output
+  common clock path on outputs. The sign-off command's timer reads output
   budgets without that credit and from another reference register, which gave
   about 28 ps more setup slack on ``fab_*`` at SS in one comparison (``func``
   mode at SS only). The plain constraints are the tighter of the two.
@@ -260,7 +261,7 @@ with the flat block under the same constraints:
      - Outside the 3 ps tolerance
    * - ``func``, SS
      - ``dm_*``, ``fab_*``, AHB inputs, ``hrdata``, ``scan_in``, ``scan_out``
-     - ``hresp`` hold: the model 13.6 ps pessimistic
+     - ``hresp`` hold, 13.6 ps pessimistic in the model
    * - ``func``, FF
      - as at SS
      - ``hresp`` hold 6.9 ps and setup 3.7 ps pessimistic

@@ -261,9 +261,9 @@ map. Both have one 14-bit entry for every physical slot:
 s, with active entry A and standby entry S, is classified for each move
 context m that is not idle:
 
-- old copy of move m, if ``A.CLIENT`` equals the move's client;
+- old copy of move m, if ``A.CLIENT`` equals the move's client
 - new copy of move m, if ``A.CLIENT`` is 0 and ``S.CLIENT`` equals the
-  move's client.
+  move's client
 
 The ordinal is A's or S's ORDINAL. Only overhead blocks of ordinal 0 are
 used by the move, so delta is measured on the pair of slots that carry the
@@ -507,13 +507,15 @@ words of both maps before it assigns any slot.
 When requests meet
 ~~~~~~~~~~~~~~~~~~
 
-- A host table write and a switch on the same entry in one cycle: the switch
-  is applied first and the host write after it, so the written value stands.
-- A host write to WRITE_OFFSET and an alignment load of the same slot in one
-  cycle: the alignment load stands.
-- RELEASE and a switch of the same move in one cycle: the switch is applied
-  to the table and the context goes to IDLE.
-- A host map write and a lookup of the same word: see Classification.
+- When a host table write and a switch meet on the same entry in one cycle,
+  the switch is applied first and the host write after it, so the written
+  value stands.
+- When a host write to WRITE_OFFSET and an alignment load meet on the same
+  slot in one cycle, the alignment load stands.
+- When RELEASE and a switch of the same move come in one cycle, the switch is
+  applied to the table and the context goes to IDLE.
+- A host map write and a lookup of the same word are covered in
+  Classification.
 - Two core accesses never overlap. The next one starts when the handshake has
   returned to idle.
 

@@ -80,8 +80,8 @@ follows:
 - Event detection stops while the flag reads 0 (see Events).
 
 The port sees the fall within three ``hclk`` cycles of the core reset
-reaching the core: up to one ``core_clk`` cycle for the flag, then two or three
-``hclk`` edges for the synchronizer. Because a core reset lasts at least
+reaching the core, which is up to one ``core_clk`` cycle for the flag and then
+two or three ``hclk`` edges for the synchronizer. Because a core reset lasts at least
 four ``core_clk`` cycles and the release takes two more, the flag stays low
 for at least six ``core_clk`` cycles (5.6 ns, more than two ``hclk``
 periods), so the port always sees it fall.

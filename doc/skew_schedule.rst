@@ -3,7 +3,7 @@ Skew schedule
 
 The skew schedule sets when each macro group and each loop register of
 ``core_clk`` is clocked, against the nominal arrival of every other register.
-The chip-level owner receives it with the constraints. The planned offsets
+It is delivered to the chip level with the constraints. The planned offsets
 are kept in one table, ``flow/clock_schedule.tsv``, which the clock-tree
 scripts build from and the target measurements read.
 
@@ -43,9 +43,9 @@ scripts build from and the target measurements read.
      - 0
      - Nominal.
 
-Every offset lies within 120 ps of nominal. The requirement is that each
-group's mean routed arrival meets its entry within 15 ps, and that the spread
-of the nominal registers (the unscheduled skew) stays at most 80 ps in each
+Every offset lies within 120 ps of nominal. The specification requires each
+group's mean routed arrival to meet its entry within 15 ps, and the spread of
+the nominal registers (the unscheduled skew) to stay at most 80 ps in each
 domain.
 
 Implementation
@@ -55,21 +55,22 @@ Before clock tree synthesis the 24 macro clock pins and the pointer loop
 registers are taken off their nets. The tree is built for the nominal
 registers, with an east and a west trunk from the ``core_clk`` pin at the
 middle of the north edge and taps at each buffer pair and at the map block.
-Each group is then hung back on its own leaf net behind a chain of buffers
-and delay cells, sized together so that the group's mean arrival at SS meets
-its planned offset from the nominal mean. The chains are sized on placed
+Each group is then connected again on its own leaf net behind a chain of
+buffers and delay cells, sized together so that the group's mean arrival at SS
+meets its planned offset from the nominal mean. The chains are sized on placed
 wires to within 3 ps of the offset, which leaves the rest of the 15 ps
 tolerance to routing. They are not sized again after routing.
 
 Results
 -------
 
-Measured at SS on the routed layout of run R16 (commit f91e2d7), two ways:
-by the flow's final report, on the flow's own extraction with the mean of
-early and late arrivals (nominal mean 274.4 ps), and by ``make targets``, on
-sign-off's SS parasitics with late arrivals (nominal mean 301.6 ps). All
-figures are in ps from the nominal mean. The target script also lists every
-member of a group, and the last column gives the least and greatest member.
+The schedule was measured at SS on the routed layout of run R16 (commit
+f91e2d7) in two ways. The flow's final report uses the flow's own extraction
+and the mean of early and late arrivals (nominal mean 274.4 ps). ``make
+targets`` uses sign-off's SS parasitics and late arrivals (nominal mean
+301.6 ps). All figures are in ps from the nominal mean. The target script also
+lists every member of a group, and the last column gives the least and
+greatest member.
 
 .. list-table::
    :header-rows: 1
@@ -112,5 +113,5 @@ member of a group, and the last column gives the least and greatest member.
 
 Every group meets its entry within 15 ps in both, and no member lies more
 than 10.2 ps from its entry. The unscheduled skew of ``core_clk`` is 42.5 ps
-in the flow report and 50.8 ps in ``make targets``; that of ``tclk`` in
+in the flow report and 50.8 ps in ``make targets``. That of ``tclk`` in
 shift mode is 50.8 ps by the target script.

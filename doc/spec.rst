@@ -12,8 +12,7 @@ and after the move.
 
 The block is hardened flat as one level, ``defrag``, in ASAP7 at 1.0625 GHz
 (941 ps). What is seen at its ports and registers, with every rule that a
-testbench needs, is in the Drywall-DEFRAG interface note. This document gives
-the plan behind it: units, sizes, clocks, floorplan and budgets.
+testbench needs, is given in the Drywall-DEFRAG interface note.
 
 Throughput and depth
 --------------------
@@ -24,7 +23,7 @@ carries about 77% of that, so a lane delivers a block in about 77% of cycles
 and a row (one block period) lasts about 1.22 ns on average.
 
 Each lane's skew buffer holds 128 rows, about 157 ns at full ODUC4 load. The
-requirement is to cover about 120 ns of path spread, 98 rows, which leaves 30
+block must cover about 120 ns of path spread, 98 rows, which leaves 30
 rows for the lane skew and the 4-row margins at each end of the window. The
 phase wraps at 2,560 rows, the least common multiple of the 20 positions and
 the 128 rows, so position and row both run on across the wrap.
@@ -52,7 +51,7 @@ Units and pipeline
 ------------------
 
 All datapath stages are on ``core_clk``. Latency is seven register stages plus
-the alignment delay, against the requirement's 10 cycles. The three spare
+the alignment delay, against a limit of 10 cycles. The three spare
 stages are a reserve that is spent only with a written reason. The write
 row and the pointer loop stay one cycle.
 
@@ -127,7 +126,7 @@ Size
 ~~~~
 
 ``MOVES`` is the number of concurrent moves, planned at 8 and accepted from 4
-to 16. The requirement asks for about 50,000 instances as placed. The plan's
+to 16. The block should have about 50,000 instances as placed. The
 estimate by unit is about 19,000 cells after synthesis at ``MOVES`` = 8 and
 about 28,000 placed at 16. The first synthesis sets ``MOVES`` within its range
 to come nearest, and a gap that remains is a listed miss with its figure and
@@ -209,7 +208,7 @@ and [L2lo L3lo], the map block, then [L3hi L2hi] and [L1hi L0hi]. The order is
 mirrored so that both buffers of a lane sit at equal distance from the maps.
 
 - Skew buffers stand flush with the north core edge (33.6 um of the core's 57.24 um),
-  in R0 or MY only. In each pair the pin edges face a shared channel of at
+  in R0 or MY only. In each pair the pin edges face a common channel of at
   least 14 um. Write pins face the ingress side and the read pins (bottom
   9 um) sit next to the south band. Gaps under 14 um are blocked to
   placement, because rows there get no taps.
@@ -245,9 +244,9 @@ Clock tree and skew schedule
 ``core_clk`` enters at the middle of the north edge and drives an east and a
 west trunk along the south side of the buffers, with taps at each buffer pair
 and at the map block. Leaf trees are built below the taps. Macro clock pins
-are taken off the tree before clock tree synthesis and hung at planned depths
-afterwards. Insertion delay is at most 350 ps and unscheduled skew at most
-80 ps in each domain.
+are taken off the tree before clock tree synthesis and connected again at
+planned depths afterwards. Insertion delay is at most 350 ps and unscheduled
+skew at most 80 ps in each domain.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +266,7 @@ afterwards. Insertion delay is at most 350 ps and unscheduled skew at most
      - 50 ps of hold on read address and enable
    * - Pointer copies (4 loop registers each)
      - +20 ps
-     - Hold margin into the early ``rclk``; the loop itself is local
+     - Hold margin into the early ``rclk``. The loop itself is local.
    * - All other registers
      - 0
      - Nominal
@@ -317,9 +316,9 @@ Verification plan
 -----------------
 
 The interface note and the testbench's reference model come before the RTL.
-The self-checking testbench is written from the interface note by an
-engineer other than the RTL's author. Its runs are listed in the testbench
-notes, and each finding of the design review names the run that covers it. One
+The self-checking testbench is written from the interface note, independently
+of the RTL. Its runs are listed in the Drywall-DEFRAG testbench note (section
+Runs), and each finding of the Design review names the run that covers it. One
 run is a sustained workload that measures the throughput (``FIGURE
 egress_gbps``, at least 544) and gives the activity for power. Scan shift is
 simulated through every chain on the netlist, and a short four-state

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Slack is at SS with 5% OCV and
-the constraints of the func mode, in ps; "ideal" means ideal clocks before the
-tree. A record of each run that decided something stands beside this table.
+the constraints of the func mode, in ps, and "ideal" means ideal clocks before
+the tree. A record of each run that decided something stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -159,11 +159,15 @@ tree. A record of each run that decided something stands beside this table.
 Records
 -------
 
-- ``r1_r2_size.rst``: the first synthesis, and the choice of MOVES = 16.
-- ``r4_r5_signoff.rst``: the first whole sign-off runs, and what the second fixed.
-- ``r6_r7_signoff.rst``: gate-level simulation, IR drop, and the first passing run.
-- ``r8_release.rst``: the whole build from a clean checkout, twice.
-- ``r10_r16_outline_hold.rst``: the 5:1 die, hold repair per corner, the test
-  clock trim and the west pin order.
-- ``r14_pointer_copies.rst``: the read-pointer copies beside their buffer
-  pairs, not kept, and the cause of the setup loss between R6 and R7.
+- R1 and R2 (``r1_r2_size.rst``) cover the first synthesis and the choice of
+  MOVES = 16.
+- R4 and R5 (``r4_r5_signoff.rst``) cover the first whole sign-off runs and
+  what the second fixed.
+- R6 and R7 (``r6_r7_signoff.rst``) cover gate-level simulation, IR drop and
+  the first passing run.
+- R8 and R9 (``r8_release.rst``) cover the whole build from a clean checkout,
+  twice.
+- R10 to R16 (``r10_r16_outline_hold.rst``) cover the 5:1 die, hold repair per
+  corner, the test clock trim and the west pin order.
+- R14 (``r14_pointer_copies.rst``) covers the read-pointer copies beside their
+  buffer pairs, not kept, and the cause of the setup loss between R6 and R7.

@@ -1,7 +1,7 @@
 R10 to R16: the 5:1 die, hold repair per corner and the test clock
 ==================================================================
 
-The limits now hold the outline as the die's area (17,900 to 18,350 um2) and
+The specification's limits now hold the outline as the die's area (17,900 to 18,350 um2) and
 its aspect (4.95 to 5.05). The frozen outline had a 5:1 core in a die of
 293.76 x 61.56 um, which is 4.77:1, and the die is what the chip places.
 
@@ -54,8 +54,8 @@ of hold slack with both sets of parasitics in one session per corner:
 
 Sign-off's parasitics give at most 7.9 ps less hold slack than the flow's, so
 R12 set the routed margin to 8 ps. The repair also pads endpoints that meet
-the margin narrowly (RSZ-9495), so the worst hold slack after routing lies
-well above it.
+the margin narrowly, so the worst hold slack after routing lies well above
+it.
 
 R12 and R13: the test clock
 ---------------------------
@@ -78,11 +78,11 @@ wire. R13 chose L, R and SL for the three HB4xp67 cells:
    host registers on tclk against the core: -28.1 ps at shift_FF, extracted
 
 tclk's insertion delay stayed at 349.4 ps, because the latest core registers
-now bind: tclk enters on the west edge and reaches the core clock mux at the
-middle of the north edge through two relays, 59.6 ps after the port, about
+now bind. tclk enters on the west edge and reaches the core clock mux at the
+middle of the north edge through two repeaters, 59.6 ps after the port, about
 31 ps later than ``core_clk`` reaches the same mux. The tclk skew fell from
 59.2 to 57.5 ps. The margin of 0.6 ps is on the target script's measure,
-which takes the late arrival with 5% OCV; sign-off's mean tclk arrival is
+which takes the late arrival with 5% OCV. Sign-off's mean tclk arrival is
 294.7 ps.
 
 R13 went through a whole ``signoff run``. Every check passed except the
@@ -162,7 +162,7 @@ record, whose cell area had fallen by more than 2% from R7 (6,965.4 against
 
 The hold buffers are counted from the routed database by instance name, the
 same rule in the flow's report and in the target script. Fewer hold buffers
-took the placed cells under the requirements' figure of about 50,000, since
+took the placed cells under the specification's figure of about 50,000, since
 the logic itself did not change. Nothing was added to make up the count.
 
 R15 and R16: the west edge in bus order
@@ -180,7 +180,7 @@ extraction, failed:
    TARGET insertion_delay_tclk 353.0 350.0 FAIL
 
 R16 keeps the group in the upper 40% of the edge with tclk at its north end
-(y = 50.7 um), nearest the relays that take it to the core clock mux. The
+(y = 50.7 um), nearest the repeaters that take it to the core clock mux. The
 chain trim chose L, L and an HB3xp67 in R (the smaller cell was chosen by the
 sizing before routing) and left the host registers +1.5 ps from the core at
 SS and -30.0 ps at FF.
@@ -200,7 +200,7 @@ R16 went through ``signoff run signoff/defrag.toml --record``, which wrote
 
 Setup at SS fell from +64.2 ps in R13 to +37.3 ps. The worst path is now
 ``u_core_regs.reference_q[1]`` into the lane-skew registers of the read
-pointer. Nothing in the logic moved: the new pin order placed the west end
+pointer. Nothing in the logic moved. The new pin order placed the west end
 differently, and the repair's result above its 10 ps margin moves with its
 inputs, as the R14 record shows for R6 and R7. The margin was left.
 

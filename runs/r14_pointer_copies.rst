@@ -7,10 +7,11 @@ of the block, between x = 135 and 152 um, next to the decision logic that
 computes the advance and the jump. Copy 1 also feeds that logic.
 
 R14 tried one placement with each copy fenced beside its pair. The change
-was made in a scratch copy of commit debce74 (the flow of R12, which R13 follows up to detailed routing) and ran through
-``make final``. In global placement each copy's 12 registers were put in a
-region of 6 x 4 um in the middle of its pair's channel at the south end of
-the macros, next to the read pins. The pair was found by tracing each
+was made in a scratch copy of commit debce74 (the flow of R12, which R13
+follows up to detailed routing) and ran through ``make final``. In global
+placement each copy's 12 registers were put in a region of 6 x 4 um in the
+middle of its pair's channel at the south end of the macros, next to the read
+pins. The pair was found by tracing each
 buffer's ``raddr_in[0]`` back to the register that drives it:
 
 .. code-block:: text
@@ -20,7 +21,7 @@ buffer's ``raddr_in[0]`` back to the register that drives it:
    pointer copy 2: 12 registers at x 203.3 um
    pointer copy 3: 12 registers at x 250.5 um
 
-The skew schedule stage then failed. The copies beside the outer pairs hang
+The skew schedule stage then failed. The copies beside the outer pairs sit
 on leaf nets whose arrival already lies past the copies' planned +20 ps, so
 one driver alone put them 16.1 ps late:
 
@@ -28,8 +29,8 @@ one driver alone put them 16.1 ps late:
 
    Error: clock_schedule.tcl, 173 clock_pointer_loop_7 misses its target by 16.1 ps from clknet_leaf_30_clock_tap_east_outer_out
 
-To see the paths, that stage's checks were lifted in the scratch copy and the
-run went on to the end. Slack is at SS on the flow's extraction, in ps:
+To see the paths, that stage's checks were turned off in the scratch copy and
+the run went on to the end. Slack is at SS on the flow's extraction, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +58,7 @@ run went on to the end. Slack is at SS on the flow's extraction, in ps:
      - +496.8
    * - Pointer-loop schedule group, mean error
      - +3.5
-     - +4.1, one bunch 16.1 late at the schedule stage
+     - +4.1, one driver's pins 16.1 late at the schedule stage
 
 The read addresses gain 150 ps, but they had 345 ps to spare. The worst path
 of the block, the reference-lane register into ``u_pointer.advance_q``, loses
@@ -69,8 +70,8 @@ puts them. Nothing of R14 was committed.
 The setup loss between R6 and R7
 --------------------------------
 
-R7 lost 28 ps of setup slack against R6, and the R6/R7 record put it down to
-placement. Both layouts were rebuilt in clean clones (a605883 and d27420f)
+R7 lost 28 ps of setup slack against R6, and the R6 and R7 record put it down
+to placement. Both layouts were rebuilt in clean clones (a605883 and d27420f)
 with ``make final THREADS=4``. R7's DEF and netlist had the checksums on
 record, and R6's DEF had the same cells, masters, places and pins as the DEF
 that sign-off read.
@@ -79,10 +80,10 @@ The 12 um M9 pitch added 12 M9 straps and 84 M8 to M9 via arrays on each net,
 and nothing else. Every shape and via from M1 to M8 stands where it stood, so
 the signal layers have the same resources. Up to ``13_test_clock`` both
 layouts have the same cells, sizes, places and nets. They part at the repair
-stage, where ``repair_timing`` moves cells off the supply rails that sag most
-(RSZ-9496) and reads the grid to find them: 11 cells in R6 and 8 in R7 before
-setup repair, 59 and 61 in hold repair. From there the repair takes a
-different course. On global routes R6 started at -11.9 ps and R7 at -3.0 ps,
+stage, where ``repair_timing`` moves cells off the supply rails with the most
+IR drop and reads the grid to find them. It moved 11 cells in R6 and 8 in R7
+before setup repair, and 59 and 61 in hold repair. From there the repair takes
+a different course. On global routes R6 started at -11.9 ps and R7 at -3.0 ps,
 and R7 kept the repair's final area recovery, which sizes cells down on paths
 that already meet. R7 resized 6,718 cells against R6's 5,478.
 
@@ -130,7 +131,7 @@ netlist, placement and signal routing, and their final slack differed by
 0.1 ps (+31.2 and +31.1 ps). The grid reached signal timing only through
 those moves. The 28 ps is therefore how far the repair's result above its
 10 ps margin moves when its inputs change slightly, and not a cost of the
-pitch. It cuts both ways: R6's own worst path (to
+pitch. The effect also runs the other way. R6's own worst path (to
 ``u_pointer.g_skew[2].skew_q[2]``) has +65.8 ps in R6 and +85.3 ps in R7.
 
 .. list-table::

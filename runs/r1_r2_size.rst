@@ -1,12 +1,12 @@
 R1 and R2: first synthesis and the number of moves
 ===================================================
 
-The requirement asks for about 50,000 instances as placed, and lets the first
-synthesis set ``MOVES`` (concurrent moves) within 4 to 16 to come nearest. The
-plan had estimated about 19,000 cells after synthesis at 8 moves.
+The specification asks for about 50,000 instances as placed, and lets the
+first synthesis set ``MOVES`` (concurrent moves) within 4 to 16 to come
+nearest. Its estimate was about 19,000 cells after synthesis at 8 moves.
 
 R1 synthesized the full RTL at ``MOVES`` = 8 and placed it. The size came out
-well above the plan's estimate, mostly because the egress, the write rows and
+well above that estimate, mostly because the egress, the write rows and
 the move controller hold more registers than planned:
 
 .. list-table::

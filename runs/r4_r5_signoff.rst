@@ -54,10 +54,16 @@ with 24 checks passed:
      - 6.9%
 
 The port buffers and the wider hold margin explain the extra 5,300 cells.
-Still open after R5: gate-level simulation of the synthesized netlist
-(``fab_valid`` high at 7 ns, while the core is in reset, from three of four
-starts; cause not found), the final-netlist runs and the power and IR checks,
-which failed on the bench's ``scan_out`` check (removed since, because the
-stitched chains drive ``scan_out``), and the mutant bar, which the sharper
-bench of commit 35f938f has met since (27 of 30, 20 of 20). Nothing was
-rerun after those bench changes except CI's checks.
+
+These were still open after R5:
+
+- gate-level simulation of the synthesized netlist, with ``fab_valid`` high at
+  7 ns, while the core is in reset, from three of four starts (cause not
+  found)
+- the final-netlist runs and the power and IR checks, which failed on the
+  bench's ``scan_out`` check (removed since, because the stitched chains drive
+  ``scan_out``)
+- the mutant bar, which the sharper bench of commit 35f938f has met since
+  (27 of 30, 20 of 20)
+
+Nothing was rerun after those bench changes except CI's checks.

@@ -69,9 +69,10 @@ and ``signoff run signoff/defrag.toml --record``. It ended SIGNOFF PASS with
 Setup lost 28 ps although nothing but the M9 straps changed. The worst path
 is still the reference-lane register into the pointer copies. The margin is
 still 52 ps, so this was left here. The R14 record traces the loss to the
-repair stage's cell moves off sagging rails, which read the grid.
+repair stage's cell moves off the rails with the most IR drop, which read the
+grid.
 
-The project's own checks ran on the R7 layout: the scan shift simulation
+The project's own checks ran on the R7 layout. The scan shift simulation
 passed all 16 chains and refused a broken one, the four-state check passed
 and refused a register without reset, and the target script met every target.
 The target script first counted only 55 hold buffers (0.05% of the area),
