@@ -155,6 +155,15 @@ the tree. A record of each run that decided something stands beside this table.
      - 0
      - 0
      - 47,236 cells; hold buffers 3.41%; 6,946 um2
+   * - R17
+     - 3e18432, ``make signoff`` in a clean clone; SIGNOFF PASS
+     - GDS, views, sign-off, own checks
+     - +37.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - same layout as R16 (same DEF checksum)
 
 Records
 -------
@@ -171,3 +180,5 @@ Records
   corner, the test clock trim and the west pin order.
 - R14 (``r14_pointer_copies.rst``) covers the read-pointer copies beside their
   buffer pairs, not kept, and the cause of the setup loss between R6 and R7.
+- R17 (``r17_closure.rst``) covers the closed block rebuilt from a clean
+  checkout.
