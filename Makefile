@@ -1,5 +1,3 @@
-# Drywall-DEFRAG build
-
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
@@ -12,7 +10,7 @@ include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 
 # CONTINUOUS INTEGRATION
-# The bench checks and the flow through global placement run side by side.
+# Bench and flow side by side
 SIGNOFF_CONFIG := signoff/defrag.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -31,7 +29,7 @@ ci-flow:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
 
 # SIGN-OFF
-# Rebuilds the block from the RTL to GDS and the hand-off views, then runs the whole sign-off and the project's own checks.
+# Clean rebuild, sign-off, own checks
 .PHONY: signoff signoff-run own-checks
 signoff:
 	$(MAKE) --no-print-directory final views THREADS=$(THREADS)

@@ -163,9 +163,10 @@ clear the synchronizer flops, which stay off the scan chains.
 while the clock is low, and its test enable (``scan_en`` at the top) opens the
 gate.
 
-The event toggles have no reset. A four-state simulation must therefore give
-registers a start value. Otherwise the toggles stay unknown, EVENTS reads X,
-and no event is ever seen.
+The event toggles are cleared only in the fourth cycle of a core reset, as
+the table above gives. A four-state simulation must therefore hold the first
+core reset for at least four cycles, or the toggles stay unknown, EVENTS
+reads X, and no event is ever seen.
 
 Crossings
 ---------

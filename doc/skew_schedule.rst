@@ -51,11 +51,12 @@ domain.
 Implementation
 --------------
 
-Before clock tree synthesis the 24 macro clock pins and the pointer loop
-registers are taken off their nets. The tree is built for the nominal
-registers, with an east and a west trunk from the ``core_clk`` pin at the
+Before clock tree synthesis the 24 macro clock pins are taken off their
+nets. The tree is built for the registers, the pointer loop registers among
+them, with an east and a west trunk from the ``core_clk`` pin at the
 middle of the north edge and taps at each buffer pair and at the map block.
-Each group is then connected again on its own leaf net behind a chain of
+The macro clock pins are then fed from the nearest tap and the pointer loop
+registers from their own leaf net, each set of pins behind a chain of
 buffers and delay cells, sized together so that the group's mean arrival at SS
 meets its planned offset from the nominal mean. The chains are sized on placed
 wires to within 3 ps of the offset, which leaves the rest of the 15 ps

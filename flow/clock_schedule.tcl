@@ -25,7 +25,7 @@ proc nearest_tap {x} {
 
 proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
-# Mean arrival at the pins, and their worst slew, on placed wires.
+# Mean arrival and worst slew
 proc measure {iterms} {
     estimate_parasitics -placement
     set pins [lmap iterm $iterms { get_pins [pin_name $iterm] }]
@@ -33,16 +33,15 @@ proc measure {iterms} {
         [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]]
 }
 
-# Whether a measured choice is nearer the target than the best so far; too slow an edge never is.
+# Better choice, slow edges refused
 proc nearer {result best target} {
     lassign $result time slew
     if {$slew > $::schedule_slew} { return 0 }
     expr {$best eq "" || abs($target - $time) < abs($target - [lindex $best 0])}
 }
 
-# HANGING THE GROUPS
-# Sizes one cell of a chain to bring the pins nearest the target; returns the arrival and slew, or
-# nothing where every cell leaves too slow an edge.
+# CONNECTING THE GROUPS
+# Size one chain cell
 proc size_cell {inst cells iterms target} {
     set best ""
     foreach cell $cells {
@@ -60,8 +59,8 @@ proc size_chain {inst cells iterms target} {
     return $result
 }
 
-# Sizes every cell of a chain once more, the first stage first and the driver last.
-proc polish {chain iterms target} {
+# Size the chain again, driver last
+proc resize_chain {chain iterms target} {
     set result ""
     foreach inst $chain {
         set cells [expr {[string match *_driver [$inst getName]] ? $::schedule_drivers : $::schedule_cells}]
@@ -73,7 +72,7 @@ proc polish {chain iterms target} {
 # A driver next to the pins is fed from a net of the tree. While the pins are early by more than the
 # aim, a delay stage goes in ahead of the driver, and the whole chain is sized again. A stage that
 # brings the pins no nearer the target is taken out, and the chain goes back to its earlier sizes.
-proc hang {name iterms feed from target} {
+proc connect_group {name iterms feed from target} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set row [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -100,7 +99,7 @@ proc hang {name iterms feed from target} {
         set net [clock_buffer ${name}_stage_$count [lindex $::schedule_cells 0] $stage_x $stage_y $feed]
         [$driver findITerm A] connect $net
         set stage [$block findInst ${name}_stage_$count]
-        set trial [polish [concat $stages $stage $driver] $iterms $target]
+        set trial [resize_chain [concat $stages $stage $driver] $iterms $target]
         if {abs($target - [lindex $trial 0]) >= abs($target - [lindex $result 0])} {
             [$driver findITerm A] connect $feed
             odb::dbInst_destroy $stage
@@ -120,7 +119,7 @@ proc hang {name iterms feed from target} {
 # Macro pins were taken off the tree and are fed from the nearest tap. Registers are fed from the leaf
 # net that they are on. Either way a driver takes at most the load that keeps its edges sharp, and the
 # pins are shared out among drivers row by row.
-proc bunches {iterms} {
+proc clusters {iterms} {
     set by_source {}
     foreach iterm $iterms {
         if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -140,29 +139,29 @@ proc bunches {iterms} {
     set found {}
     dict for {source members} $by_source {
         set keyed [lmap iterm $members { list [[$iterm getBBox] yCenter] [[$iterm getBBox] xCenter] $iterm }]
-        set bunch {}
+        set cluster {}
         set load 0.0
         foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
             set iterm [lindex $item 2]
             set pin_load [get_property [get_property [get_pins [pin_name $iterm]] liberty_port] capacitance]
-            if {[llength $bunch] && $load + $pin_load > $::schedule_load} {
-                lappend found $source $bunch
-                set bunch {}
+            if {[llength $cluster] && $load + $pin_load > $::schedule_load} {
+                lappend found $source $cluster
+                set cluster {}
                 set load 0.0
             }
-            lappend bunch $iterm
+            lappend cluster $iterm
             set load [expr {$load + $pin_load}]
         }
-        lappend found $source $bunch
+        lappend found $source $cluster
     }
     return $found
 }
 
 foreach {group offset iterms} [schedule_pins] {
     set index 0
-    foreach {source members} [bunches $iterms] {
+    foreach {source members} [clusters $iterms] {
         lassign $source feed x y
-        set cells [hang clock_${group}_$index $members $feed [list $x $y] [expr {$nominal + $offset}]]
+        set cells [connect_group clock_${group}_$index $members $feed [list $x $y] [expr {$nominal + $offset}]]
         foreach inst $cells {
             set_dont_touch [$inst getName]
             set_dont_touch [[[$inst findITerm Y] getNet] getName]

@@ -17,7 +17,7 @@ proc route {args} {
     puts -nonewline $log
     puts $::congestion "global_route $args"
     foreach line [split $log \n] {
-        if {[regexp {^(Layer|M\d|Total|GRT-9011)|Tightest|overflow|Overflow} $line]} { puts $::congestion $line }
+        if {[regexp {^(Layer|M\d|Total)|Tightest|overflow|Overflow} $line]} { puts $::congestion $line }
     }
     if {![regexp -line {^Total\s.*\s(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $log -> horizontal vertical total]} {
         error "global_route printed no congestion table"
@@ -28,7 +28,7 @@ route -verbose
 report_wire_length -summary -global_route
 
 # REPAIR ON THE ROUTES
-# Wires on the routes are longer than the placement foretold, so setup and hold are repaired once more
+# Wires on the routes are longer than the placement estimated, so setup and hold are repaired once more
 # and the routes of the nets that changed are made again.
 estimate_parasitics -global_routing
 puts "global routes: [timing_figures]"

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 # Hold buffers added at the fast corner take setup slack that only the slow corner shows, so the slow
-# pass mends setup first where it is missed.
+# pass repairs setup first where it is missed.
 global_route -start_incremental
 if {$corner eq $setup_corner && [worst_slack max $corner] < 0} {
     repair_timing -setup -setup_margin 0

@@ -127,7 +127,7 @@ set setup_margin 10.0                 ;# ps, for the change to routed wires
 # Before routing both corners share a session, and the port budgets count from one reference register for
 # both, so hold is repaired there only to a small margin for the wires to come. Each corner then gets a
 # session of its own on the routed wires, with the reference registers that sign-off picks. The routed
-# margin covers the flow's extraction against sign-off's: in R11 sign-off's parasitics gave up to 7.9 ps
+# margin covers the flow's extraction against sign-off's. In R11 sign-off's parasitics gave up to 7.9 ps
 # less hold slack at FF (1st percentile 4.7 ps) over the 25,937 endpoints under 60 ps.
 set hold_margin_placed 10.0           ;# ps, on placed and global-route estimates
 set hold_margin_routed 8.0            ;# ps, one corner a session on extracted wires

@@ -122,7 +122,7 @@ proc clock_arrival {pin clock corner} {
     expr {($early + $late) / 2}
 }
 
-# Arrival at the clock pin of every register of a clock but the macros, by pin name.
+# Register clock arrivals by pin
 proc register_arrivals {clock corner} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -135,7 +135,7 @@ proc register_arrivals {clock corner} {
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Arrivals at the registers that the schedule leaves at nominal.
+# Nominal register arrivals
 proc nominal_arrivals {clock corner} {
     set patterns [lmap {group offset pattern pin} $::schedule { set pattern }]
     set times {}
@@ -147,7 +147,7 @@ proc nominal_arrivals {clock corner} {
     return $times
 }
 
-# Insertion delay and spread of those registers, as lines of text.
+# Insertion delay and spread
 proc clock_figures {clocks {scenes ""}} {
     if {$scenes eq ""} { set scenes $::session_corners }
     set lines {}
@@ -260,7 +260,7 @@ proc cell_figures {} {
     return $lines
 }
 
-# A stage's figures, printed and written to reports/STAGE.rpt.
+# Stage figures
 proc write_figures {stage} {
     set lines [list "timing       [timing_figures]"]
     lappend lines {*}[cell_figures] {*}[clock_figures [list $::north_clock_port $::host_clock_port]]
@@ -276,7 +276,7 @@ proc write_figures {stage} {
     puts [join $lines \n]
 }
 
-# Pins of the scheduled groups: {group offset {iterm ...}}, found by instance and pin name.
+# Scheduled group pins
 proc schedule_pins {} {
     set found {}
     foreach {group offset pattern pin} $::schedule {
@@ -290,7 +290,7 @@ proc schedule_pins {} {
     return $found
 }
 
-# The cells that a port feeds, looking through the buffer that the placement stage puts on each port.
+# Port loads past the port buffer
 proc port_loads {port} {
     set cells [net_loads [[[ord::get_db_block] findBTerm $port] getNet]]
     if {[llength $cells] == 1 && [string match port_buffer_* [[lindex $cells 0] getName]]} {
@@ -328,13 +328,13 @@ proc macros {} {
     return $found
 }
 
-# Origin, count and step of a layer's tracks across its direction.
+# Track origin, count and step
 proc track_pattern {layer} {
     set grid [[ord::get_db_block] findTrackGrid $layer]
     if {[$layer getDirection] eq "HORIZONTAL"} { $grid getGridPatternY 0 } else { $grid getGridPatternX 0 }
 }
 
-# Distance of each signal pin's centre from the nearest track below it, across the pin layer's direction.
+# Pin offsets from the tracks
 proc pin_track_offsets {inst} {
     set offsets {}
     foreach iterm [$inst getITerms] {
@@ -430,7 +430,7 @@ proc check_supplies {args} {
 }
 
 # SCAN
-# Scan flop for a plain flop's master, the same flavour and strength; empty where there is none.
+# Scan twin of a plain flop
 proc scan_twin {master} {
     if {![regexp {^([A-Z]+)(x[0-9p]+)_(ASAP7_75t_\w+)$} [$master getName] -> family strength flavour]} { return "" }
     set twins [dict create {*}$::scan_twins]

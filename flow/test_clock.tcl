@@ -96,7 +96,7 @@ check_placement
 estimate_parasitics -placement
 set lines [clock_figures $test_clock_port [shift_scenes]]
 foreach scene [shift_scenes] error $errors {
-    lappend lines [format "host registers on %s against the core: %+.1f ps at %s, routed wires foretold" $test_clock_port $error $scene]
+    lappend lines [format "host registers on %s against the core: %+.1f ps at %s, routed wires estimated" $test_clock_port $error $scene]
 }
 set report [open $pnr_dir/reports/test_clock.rpt w]
 puts $report [join $lines \n]

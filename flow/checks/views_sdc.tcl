@@ -25,7 +25,7 @@ if {![info exists ::env(CHECK_REFERENCE)]} {
 }
 
 # WHOLE DESIGN AND PORT GROUPS
-# The plain constraints must not lean on the helper that the block's own constraints source.
+# The plain constraints must not depend on the sign-off command's port budget procedure.
 if {[info commands at_mean_arrival] ne ""} { error "$constraints sources the port budget helper" }
 set reference [read_figures $::env(CHECK_REFERENCE)]
 

@@ -9,11 +9,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 source [file join $here defrag_derate.sdc]
 
 # MODE
-# Functional mode: the clock muxes pass core_clk and hclk, the reset synchronizers are in use.
+# The clock muxes pass core_clk and hclk, and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
-# Functional mode: scan flops take their functional data and the clock gates follow their enables.
+# Scan flops take their functional data and the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: the tester holds the scan clock low, and it reaches only the test inputs of the clock muxes.
+# The tester holds the scan clock low, and it reaches only the test inputs of the clock muxes.
 set_case_analysis 0 [get_ports tclk]
 
 source [file join $here defrag_boundary.sdc]
@@ -44,23 +44,23 @@ set_output_delay {*}$host -min 0 $ahb_outputs
 # RESETS
 # core_rst_n asserts at any time and is released through its synchronizer, so only a bound on the wire is kept.
 set_max_delay 941 -from [get_ports core_rst_n]
-# core_rst_n: a release close to the clock edge only costs the synchronizer one cycle, so removal is not checked.
+# A release of core_rst_n close to the clock edge only costs the synchronizer one cycle, so removal is not checked.
 set_false_path -hold -from [get_ports core_rst_n]
 # hresetn asserts at any time and is released through its synchronizer, so only a bound on the wire is kept.
 set_max_delay 2000 -from [get_ports hresetn]
-# hresetn: a release close to the clock edge only costs the synchronizer one cycle, so removal is not checked.
+# A release of hresetn close to the clock edge only costs the synchronizer one cycle, so removal is not checked.
 set_false_path -hold -from [get_ports hresetn]
 
 # CROSSINGS
-# hclk to core_clk: the request toggle goes through a synchronizer, and the address and data it qualifies are held
+# From hclk to core_clk the request toggle goes through a synchronizer, and the address and data it qualifies are held
 # until the acknowledge returns. One core_clk period keeps all of them ahead of the synchronized request.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-# hclk to core_clk: the held words are stable when they are sampled, and the synchronizer takes any arrival.
+# From hclk to core_clk the held words are stable when they are sampled, and the synchronizer takes any arrival.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# core_clk to hclk: acknowledge, event toggles and the awake level go through synchronizers, and the read data is
+# From core_clk to hclk the acknowledge, event toggles and the awake level go through synchronizers, and the read data is
 # held until the acknowledge has crossed. One core_clk period keeps them ahead of the synchronized toggles.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-# core_clk to hclk: the held read data is stable when it is sampled, and the synchronizers take any arrival.
+# From core_clk to hclk the held read data is stable when it is sampled, and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # SCAN PORTS
@@ -71,10 +71,10 @@ if {$stitched} {
   # scan_in reaches only scan inputs of flops while scan_en is low, so nothing captures it in this mode. The bound
   # keeps the wire no longer than a functional path.
   set_max_delay 941 -from [get_ports {scan_in[*]}]
-  # scan_in: no flop captures it in this mode, so it has no hold requirement.
+  # No flop captures scan_in in this mode, so it has no hold requirement.
   set_false_path -hold -from [get_ports {scan_in[*]}]
   # scan_out carries the last flop of each chain, which has no meaning outside shift. The bound keeps the wire short.
   set_max_delay 941 -to [get_ports {scan_out[*]}]
-  # scan_out: nothing outside samples it in this mode, so it has no hold requirement.
+  # Nothing outside samples scan_out in this mode, so it has no hold requirement.
   set_false_path -hold -to [get_ports {scan_out[*]}]
 }

@@ -9,11 +9,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 source [file join $here defrag_derate.sdc]
 
 # MODE
-# Shift mode: the clock muxes pass tclk to both trees, and test_mode holds both domains out of reset.
+# The clock muxes pass tclk to both trees, and test_mode holds both domains out of reset.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: every scan flop takes its scan input, and the clock gates are held open.
+# Every scan flop takes its scan input, and the clock gates are held open.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: the tester holds the functional clocks low, and behind the muxes they would only gate tclk.
+# The tester holds the functional clocks low, and behind the muxes they would only gate tclk.
 set_case_analysis 0 [get_ports {core_clk hclk}]
 
 source [file join $here defrag_boundary.sdc]
@@ -38,6 +38,6 @@ set_output_delay {*}$test -min 0 $outputs
 # core_rst_n and hresetn reach only the clears of the reset synchronizers, whose outputs test_mode overrides in
 # this mode. Only a bound on the wire is kept.
 set_max_delay 4000 -from $resets
-# Resets: a release near the edge changes nothing while test_mode holds the synchronizer outputs, so removal is
+# A release of either reset near the edge changes nothing while test_mode holds the synchronizer outputs, so removal is
 # not checked.
 set_false_path -hold -from $resets
