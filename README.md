@@ -12,10 +12,12 @@ level, `defrag`, in ASAP7 at 1.0625 GHz, with 16 SRAM macros.
 
 ![Routed layout](doc/images/defrag_routed.png)
 
-**Signed off.** `make signoff` from a clean checkout of commit 3e18432 (run
-R17) rebuilt the block on its 5:1 die, ended SIGNOFF PASS, and the project's
-own checks passed. Its layout is that of run R16 (commit f91e2d7), whose
-figures are quoted below unless a row names another. The SRAM views are
+**Release 1.0.** The block is signed off on its 5:1 die. `make signoff`
+from a clean checkout of commit 3e18432 (run R17) rebuilt it, ended SIGNOFF
+PASS, and the project's own checks passed. Its layout is that of run R16
+(commit f91e2d7), whose figures are quoted below unless a row names another,
+and later commits changed no result. The chip-level owner's guide to the
+views is in [doc/integration.rst](doc/integration.rst). The SRAM views are
 typical-only models, so timing through the macros, power and IR drop are
 estimates.
 
@@ -83,7 +85,7 @@ Open:
 - tclk's insertion delay is 343.5 ps against 350 ps. tclk enters on the west
   edge and reaches the core clock mux at the middle of the north edge about
   30 ps after `core_clk` does.
-- Placed cells are 47,236, under the requirements' figure of about 50,000,
+- Placed cells are 47,236, under the specification's figure of about 50,000,
   since hold repair per corner needs fewer buffers. Nothing was added to make
   up the count.
 - Scan chains are balanced within each clock (15 chains of 532 or 533 flops on
