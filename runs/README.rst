@@ -164,6 +164,24 @@ the tree. A record of each run that decided something stands beside this table.
      - 0
      - 0
      - same layout as R16 (same DEF checksum)
+   * - R18
+     - eedabc9 (release 1.0), ``signoff run --release``; SIGNOFF PASS
+     - sign-off
+     - +37.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - same layout as R16
+   * - R19
+     - eedabc9 (release 1.0), ``make signoff`` in a clean clone; SIGNOFF PASS
+     - GDS, views, sign-off, own checks
+     - +37.3
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - same layout as R16 (same DEF checksum)
 
 Records
 -------
@@ -182,3 +200,4 @@ Records
   buffer pairs, not kept, and the cause of the setup loss between R6 and R7.
 - R17 (``r17_closure.rst``) covers the closed block rebuilt from a clean
   checkout.
+- R18 and R19 (``r18_r19_release.rst``) cover release 1.0.
