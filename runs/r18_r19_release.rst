@@ -1,7 +1,7 @@
 R18 and R19: release 1.0
 ========================
 
-Release 1.0 is commit eedabc9 (tag ``release-1.0``). Its layout is that of
+Release 1.0 is commit eedabc9. Its layout is that of
 R16, so the figures of the README and the integration notes hold for it.
 
 R18 ran ``signoff run signoff/defrag.toml --release`` on the layout built

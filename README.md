@@ -12,16 +12,15 @@ level, `defrag`, in ASAP7 at 1.0625 GHz, with 16 SRAM macros.
 
 ![Routed layout](doc/images/defrag_routed.png)
 
-**Release 1.0** is commit eedabc9 (tag `release-1.0`). The block is signed
-off on its 5:1 die. `signoff run --release` on it ended SIGNOFF PASS (run
-R18), and `make signoff` from a clean checkout of it rebuilt the block, ended
-SIGNOFF PASS and passed the project's own checks (run R19), as run R17 had
-done on commit 3e18432. Its layout is that of run R16
-(commit f91e2d7), whose figures are quoted below unless a row names another,
-and later commits changed no result. The chip-level owner's guide to the
-views is in [doc/integration.rst](doc/integration.rst). The SRAM views are
-typical-only models, so timing through the macros, power and IR drop are
-estimates.
+**Release 1.0** is commit eedabc9. The block is signed off on its 5:1 die.
+`signoff run --release` on it ended SIGNOFF PASS (run R18), and `make signoff`
+from a clean checkout of it rebuilt the block, ended SIGNOFF PASS and passed
+the project's own checks (run R19), as run R17 had done on commit 3e18432. Its
+layout is that of run R16 (commit f91e2d7), whose figures are quoted below
+unless a row names another, and later commits changed no result. The
+chip-level owner's guide to the views is in
+[doc/integration.rst](doc/integration.rst). The SRAM views are typical-only
+models, so timing through the macros, power and IR drop are estimates.
 
 ## Targets and results
 
