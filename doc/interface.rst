@@ -308,8 +308,8 @@ Context states
        slots. Event ALIGNED.
    * - 4
      - VERIFIED
-     - In ALIGNED, four compared overhead blocks have matched with no
-       mismatch since (below). Event VERIFIED.
+     - In ALIGNED, MATCHED has reached ``VERIFY.COUNT`` with no mismatch
+       since (below). Event VERIFIED.
    * - 5
      - SWITCHED
      - In VERIFIED, the egress reads an overhead block whose MFN equals the
@@ -350,6 +350,29 @@ row. ``fab_valid`` is not required. A difference adds one to MISMATCHES and
 clears MATCHED. An equal overhead block adds one to MATCHED. Both counters
 saturate at 65,535 and clear on ARM. In VERIFIED, a mismatch returns the move
 to ALIGNED.
+
+A move in ALIGNED verifies in the first core cycle in which MATCHED is at
+least ``VERIFY.COUNT`` and no mismatch has been counted in that cycle. Because
+a mismatch clears MATCHED, "no mismatch since" needs no other record. Every
+context compares with the current COUNT in every cycle:
+
+- COUNT is written by the core in the cycle in which it carries out the
+  write, and every context uses the new value from the next core cycle. That
+  is before the AHB write completes, so once the write has completed every
+  move follows the new value.
+- A move in ALIGNED whose MATCHED already reaches a lowered COUNT verifies
+  in the cycle after the write is carried out, without a further match.
+- A move in ALIGNED waits for a raised COUNT. A move in VERIFIED stays there
+  when COUNT is raised, and returns to ALIGNED only on a mismatch, after which
+  it needs the new COUNT.
+- A write in IDLE, ARMED, BRIDGED, SWITCHED or FAILED changes nothing until
+  the move is in ALIGNED.
+- A written 0 is held as 1, and reads return 1, so a move always needs one
+  equal overhead block after the guard. Bits [31:16] of a write are ignored.
+  A COUNT of 65,535 is reached only when MATCHED saturates.
+
+With the reset value 4 the block behaves as release 1.0, which had no VERIFY
+register and used four.
 
 A read of an overhead block with MFN equal to the switch multiframe on such a
 slot decides the switch: SWITCHED in VERIFIED, FAILED with result 2 in
@@ -467,6 +490,12 @@ Core registers
      - MOVES
      - RO
      - Number of move contexts.
+   * - 0x020
+     - VERIFY
+     - RW
+     - [15:0] COUNT, in MATCHED's unit: equal overhead blocks that a move in
+       ALIGNED needs before it verifies (Compare). Reset 4. A written 0 is
+       held as 1. Reads return the held value. From release 1.1.
    * - 0x400 + 4 w
      - ACTIVE_MAP[w]
      - RW
@@ -527,8 +556,8 @@ Each domain is released from reset on its own clock.
 Core reset alone (``core_rst_n`` low, ``hresetn`` high):
 
 - Every context goes to IDLE, every write offset to 0, every table entry to
-  unassigned and not owned, CTRL to its reset value, and the pointer is not
-  loaded. Map contents are kept but must be rewritten before use.
+  unassigned and not owned, CTRL and VERIFY to their reset values, and the
+  pointer is not loaded. Map contents are kept but must be rewritten before use.
 - Input blocks are dropped, and ``fab_valid`` is 0, during the reset and until
   the pointer has been loaded and has advanced 128 times and the host has
   assigned table entries again.
@@ -544,7 +573,7 @@ Core reset alone (``core_rst_n`` low, ``hresetn`` high):
 Register port reset alone (``hresetn`` low, ``core_rst_n`` high):
 
 - ID, EVENTS, IRQ_ENABLE and the handshake return to their reset values.
-  Traffic, moves and core registers carry on.
+  Traffic, moves and core registers, VERIFY among them, carry on.
 - A core access cut by the reset has been made once or not at all.
 - During its reset, and while ``core_awake`` is 0, the port loads its event
   references from the synchronized toggle levels. It detects events only from
@@ -565,6 +594,11 @@ presented while the port is still in reset is ignored.
 A request that the port raises after a core reset has begun, but before it
 has seen ``core_awake`` fall, can reach the core after the reset. It is then
 made once, and the access still ends with ERROR.
+
+A VERIFY write that a core reset cuts leaves COUNT at 4, unless it reached
+the core after the reset as above, when COUNT holds the written value. A
+VERIFY write that a register port reset cuts leaves COUNT at its old or its
+written value.
 
 Test mode
 ---------
