@@ -8,6 +8,7 @@ all: place
 
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
+include $(wildcard eco/*.mk)
 
 # CONTINUOUS INTEGRATION
 # Bench and flow side by side
