@@ -6,22 +6,27 @@ MOVES ?= 16
 .PHONY: all ci signoff
 all: place
 
+include $(wildcard eco/*.mk)
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
-include $(wildcard eco/*.mk)
 
 # CONTINUOUS INTEGRATION
 # Bench and flow side by side
 SIGNOFF_CONFIG := signoff/defrag.toml
+ECO_SIGNOFF_CONFIG := signoff/defrag_eco1.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-flow
+.PHONY: ci ci-function ci-eco-function ci-flow
 
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 ci-function ci-eco-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function -j 6
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function -j 4
+
+# The patched copy of ECO 1 is judged beside release 1.0.
+ci-eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco-function -j 4
 
 ci-flow:
 	$(MAKE) --no-print-directory place-gpl THREADS=$(THREADS)

@@ -25,3 +25,19 @@ $(ECO_DESIGN): $(ECO_DIR)/src.md5
 eco-src: $(ECO_DESIGN)
 
 eco-force:
+
+# SYNTHESIS OF THE PATCHED COPY
+# Same script as release 1.0, on the copy's sources in the order of its design description. Its
+# constraints add a tighter core clock to the block's own, and stand beside them in a folder of their own,
+# since synthesis reads a constraint file's neighbours only.
+ECO_SYNTH_DIR := $(ECO_DIR)/syn
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/defrag.synth.v
+ECO_SYNTH_SDC := $(ECO_DIR)/constraints/synthesis.sdc
+ECO_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_DESIGN)
+	@mkdir -p $(dir $(ECO_SYNTH_SDC))
+	cp flow/constraints/*.sdc $(dir $(ECO_SYNTH_SDC))
+	cp flow/eco/synthesis.sdc $(ECO_SYNTH_SDC)
+	$(MAKE) --no-print-directory synth ECO_SYNTHESIS=1 SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SDC=$(ECO_SYNTH_SDC) SYNTH_SOURCES="$(ECO_SOURCES)"
