@@ -154,7 +154,8 @@ the tree. A record of each run that decided something stands beside this table.
      - +17.2
      - 0
      - 0
-     - 47,236 cells; hold buffers 3.41%; 6,946 um2
+     - 47,236 cells; hold buffers 3.41%; 6,946 um2; routed DEF MD5
+       e20bae193477a96a7dac9216889d6342
    * - R17
      - 3e18432, ``make signoff`` in a clean clone; SIGNOFF PASS
      - GDS, views, sign-off, own checks
@@ -163,7 +164,7 @@ the tree. A record of each run that decided something stands beside this table.
      - +17.2
      - 0
      - 0
-     - same layout as R16 (same DEF checksum)
+     - same layout as R16 (DEF MD5 e20bae193477a96a7dac9216889d6342)
    * - R18
      - eedabc9 (release 1.0), ``signoff run --release``; SIGNOFF PASS
      - sign-off
@@ -181,7 +182,7 @@ the tree. A record of each run that decided something stands beside this table.
      - +17.2
      - 0
      - 0
-     - same layout as R16 (same DEF checksum)
+     - same layout as R16 (DEF MD5 e20bae193477a96a7dac9216889d6342)
 
 Records
 -------
