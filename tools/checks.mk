@@ -49,6 +49,7 @@ scan-sim-case: scan-prepare
 	@echo "the scan simulation refused the broken chain $(SCAN_CASE_CHAIN), as it should"
 
 # UNKNOWN CONTROL OUTPUTS AFTER RESET
+XCHECK_FILES ?= rtl/files.f
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 XCHECK_CASE_DIR = $(CHECKS_DIR)/xcheck-case
 XCHECK_BENCH = $(MACRO_MODELS) -v $(ICG_MODEL) tests/xcheck/xcheck_tb.sv --top xcheck_tb -G MOVES=$(MOVES)
@@ -57,14 +58,14 @@ XCHECK_LINES = PASS$$|FAIL$$|passed.
 xcheck:
 	@mkdir -p $(XCHECK_DIR)
 	@test -n "$(ICG_MODEL)" || { echo "no cell models in $(CELL_MODELS)"; exit 1; }
-	$(SIMULATE) -f rtl/files.f $(XCHECK_BENCH) > $(XCHECK_DIR)/simulation.log 2>&1 \
+	$(SIMULATE) -f $(XCHECK_FILES) $(XCHECK_BENCH) > $(XCHECK_DIR)/simulation.log 2>&1 \
 	  || { grep -E '$(XCHECK_LINES)|ERROR' $(XCHECK_DIR)/simulation.log || tail -20 $(XCHECK_DIR)/simulation.log; exit 1; }
 	$(call checks_expect,$(XCHECK_DIR)/simulation.log,^[0-9]+ passed. 0 failed$$,$(XCHECK_LINES))
 
 # A copy of the RTL keeps fab_valid's register out of reset.
 xcheck-case:
 	@mkdir -p $(XCHECK_CASE_DIR)
-	python3 tests/cases/drop_reset.py --files rtl/files.f --output $(XCHECK_CASE_DIR)/rtl
+	python3 tests/cases/drop_reset.py --files $(XCHECK_FILES) --output $(XCHECK_CASE_DIR)/rtl
 	@if $(SIMULATE) -f $(XCHECK_CASE_DIR)/rtl/files.f $(XCHECK_BENCH) > $(XCHECK_CASE_DIR)/simulation.log 2>&1; then \
 	    echo "the unknown check passed an RTL without the reset"; exit 1; fi
 	$(call checks_expect,$(XCHECK_CASE_DIR)/simulation.log,^fab_valid .*FAIL$$,$(XCHECK_LINES))
@@ -76,7 +77,8 @@ xcheck-case:
 CHECKS_STAGES = $(shell ls $(PNR_DIR)/*.odb 2>/dev/null | awk -F/ '{ split($$NF, part, "_"); print part[1], $$0 }' | sort -n | cut -d' ' -f2)
 TARGETS_LAYOUT ?= $(firstword $(wildcard $(PNR_DIR)/final/defrag.odb) $(lastword $(CHECKS_STAGES)))
 TARGETS_START ?= $(PNR_DIR)/6_scan_swap.odb
-TARGETS_PARASITICS = $(wildcard $(BUILD)/signoff/defrag/parasitics/*.spef)
+TARGETS_SIGNOFF ?= $(BUILD)/signoff/defrag
+TARGETS_PARASITICS = $(wildcard $(TARGETS_SIGNOFF)/parasitics/*.spef)
 TARGETS_SPEF ?= $(if $(filter %/final/defrag.odb,$(TARGETS_LAYOUT)),$(firstword $(filter %slow.spef %SS.spef %ss.spef,$(TARGETS_PARASITICS))))
 TARGETS_DIR = $(CHECKS_DIR)/targets
 TARGETS_CASE_DIR = $(CHECKS_DIR)/targets-case
