@@ -9,7 +9,8 @@ import random
 import re
 import sys
 
-WORDS = 8192  # random patterns in each signature
+PATTERNS = 8192  # random patterns of each kind in a signature
+WORDS = 3 * PATTERNS
 
 
 # LIBERTY
@@ -184,9 +185,17 @@ class Evaluator:
         self.held = held
         self.seed = seed
 
+    # Each signal takes even, sparse and dense patterns, so that nets which differ only where many inputs
+    # are all 0 or all 1 (a zero detect of a whole field, say) still get different signatures.
     def random(self, key):
         generator = random.Random('%s/%s' % (self.seed, key))
-        return generator.getrandbits(WORDS)
+        even = generator.getrandbits(PATTERNS)
+        sparse = even
+        dense = even
+        for _ in range(4):
+            sparse &= generator.getrandbits(PATTERNS)
+            dense |= generator.getrandbits(PATTERNS)
+        return even | sparse << PATTERNS | dense << 2 * PATTERNS
 
     def source(self, key):
         if key in self.held:
@@ -322,11 +331,13 @@ def build_patch(base, patched, base_ports, prefix, ignored):
     base_points = endpoints(base, base_ports, ignored)
     patched_points = endpoints(patched, base_ports, ignored)
     counterpart = {key: re.sub(r'_copy_\d+(:[^:]+)$', r'\1', key) for key in base_points}
-    removed = sorted(key for key in base_points if counterpart[key] not in patched_points)
+    removed = sorted(key for key in base_points if counterpart[key] not in patched_points
+                     and not any(fnmatch.fnmatchcase(key.split(':', 1)[1], pattern) for pattern in ignored))
     if removed:
         raise SystemExit('endpoints of the routed netlist missing from the new one: %s' % removed[:10])
     changed = sorted(key for key in patched_points if key not in counterpart.values())
-    changed += sorted(key for key in base_points if base_points[key][2] != patched_points[counterpart[key]][2])
+    changed += sorted(key for key in base_points if counterpart[key] in patched_points
+                      and base_points[key][2] != patched_points[counterpart[key]][2])
 
     base_registers = {base_name(name): name for name in base.instances if base.kind(name) == 'register'}
     new_registers = sorted(name for name in patched.instances
@@ -464,7 +475,8 @@ def main():
     parser.add_argument('--patched', required=True, help='netlist synthesized from the changed RTL')
     parser.add_argument('--lib', action='append', required=True)
     parser.add_argument('--hold', action='append', default=[], help='PORT=0 or PORT=1 during the comparison')
-    parser.add_argument('--ignore-port', action='append', default=[], help='outputs that only the layout drives')
+    parser.add_argument('--ignore-port', action='append', default=[],
+                        help='outputs that only the layout drives, and registers that only it has')
     parser.add_argument('--prefix', default='eco1_')
     parser.add_argument('--output', required=True, help='the patch as JSON')
     parser.add_argument('--tcl-output', required=True, help='the patch as lines of Tcl lists')

@@ -50,6 +50,12 @@ proc patch_net {reference} {
             if {$port eq "NULL"} { error "no port $name" }
             set net [$port getNet]
             if {$net eq "NULL"} { error "port $name has no net" }
+            # New logic on an input joins it behind the port's own buffer.
+            set loads [$net getITerms]
+            if {[$port getIoType] eq "INPUT" && [llength $loads] == 1
+                && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+            }
             return $net
         }
         pin { return [pin_net [find_inst $name] $pin] }

@@ -19,10 +19,13 @@ foreach list [glob $reports/eco_added*.tsv $reports/eco_repair_added_*.tsv] {
     close $file
 }
 set held_cells {}
+set locked_cells {}
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed $inst [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $new_cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    if {[dict exists $new_cells [$inst getName]]} continue
+    lappend locked_cells $inst
+    if {[$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     lappend held_cells $inst
 }
@@ -54,13 +57,15 @@ if {$corner eq $setup_corner} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold $hold_margin_routed
-foreach inst $held_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+set relocked {}
+foreach inst $locked_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend relocked $inst
+    }
 }
 detailed_placement
-foreach inst $held_cells {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
+foreach inst $relocked { $inst setPlacementStatus PLACED }
 check_placement
 connect_supplies
 
