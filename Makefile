@@ -39,8 +39,12 @@ ci-flow:
 .PHONY: signoff signoff-run own-checks
 signoff:
 	$(MAKE) --no-print-directory final views THREADS=$(THREADS)
+	@md5sum $(BUILD)/pnr/final/defrag.def
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-views THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-signoff-run
+	$(MAKE) --no-print-directory eco-own-checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

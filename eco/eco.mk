@@ -21,6 +21,7 @@ $(ECO_DESIGN): $(ECO_DIR)/src.md5
 	cp -r rtl tb design.json $(ECO_SRC)/
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < $(ECO_PATCH)
 	sed -e 's#"\(rtl\|tb\)/#"$(ECO_SRC)/\1/#' $(ECO_SRC)/design.json > $@
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $@ > $(ECO_DIR)/files.f
 
 eco-src: $(ECO_DESIGN)
 
@@ -41,3 +42,46 @@ eco-synth: $(ECO_DESIGN)
 	cp flow/constraints/*.sdc $(dir $(ECO_SYNTH_SDC))
 	cp flow/eco/synthesis.sdc $(ECO_SYNTH_SDC)
 	$(MAKE) --no-print-directory synth ECO_SYNTHESIS=1 SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_SDC=$(ECO_SYNTH_SDC) SYNTH_SOURCES="$(ECO_SOURCES)"
+
+# VIEWS, SIGN-OFF AND OWN CHECKS OF RELEASE 1.1
+# Release 1.0's view and check rules run on the ECO's layout. The ECO's final files are named as old,
+# so that those rules never try to rebuild them with release 1.0's stages.
+ECO_SIGNOFF_CONFIG ?= signoff/defrag_eco1.toml
+ECO_OLD = $(addprefix -o ,$(addprefix $(ECO_DIR)/pnr/final/defrag.,odb def v spef gds))
+ECO_CHECKS = PNR_DIR=$(ECO_DIR)/pnr CHECKS_DIR=$(ECO_DIR)/checks PINS_DIR=$(ECO_DIR)/checks/pins \
+  PINS_CASE_DIR=$(ECO_DIR)/checks/pins-case THREADS=$(THREADS)
+
+.PHONY: eco-views eco-signoff-run eco-own-checks
+
+eco-views: eco
+	$(MAKE) --no-print-directory views $(ECO_CHECKS) $(ECO_OLD)
+
+eco-signoff-run:
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS)
+
+eco-own-checks: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory scan-sim scan-sim-case $(ECO_CHECKS) \
+	  SCAN_NETLIST=$(ECO_DIR)/pnr/final/defrag.v SCAN_CHAIN_LIST=$(ECO_DIR)/pnr/scan_chains.tsv
+	$(MAKE) --no-print-directory xcheck xcheck-case $(ECO_CHECKS) XCHECK_FILES=$(ECO_DIR)/files.f
+	$(MAKE) --no-print-directory targets targets-case $(ECO_CHECKS) TARGETS_START=$(BUILD)/pnr/6_scan_swap.odb \
+	  TARGETS_SIGNOFF=$(BUILD)/signoff/defrag_eco1
+	$(MAKE) --no-print-directory check-pins check-pins-case check-pins-doc views-check views-check-case \
+	  model-check model-check-case $(ECO_CHECKS) $(ECO_OLD)
+	$(MAKE) --no-print-directory check-eco-swept-list
+
+# FROZEN EXCEPTIONS
+# The sign-off list of swept cells is generated from the sweep report and committed, and the own checks
+# hold it to the report of the last build.
+ECO_SWEPT_LIST := signoff/defrag_eco1_swept.toml
+ECO_SWEPT = python3 flow/eco/swept_list.py --swept $(ECO_DIR)/pnr/reports/eco_swept.tsv \
+  --pattern 'u_core_regs.verify_count_q*' --pattern 'u_host.hresp*' --pattern 'spare_*_flop_*'
+
+.PHONY: eco-swept-list check-eco-swept-list
+eco-swept-list:
+	$(ECO_SWEPT) --output $(ECO_SWEPT_LIST)
+
+check-eco-swept-list:
+	@mkdir -p $(ECO_DIR)/checks
+	$(ECO_SWEPT) --output $(ECO_DIR)/checks/swept.toml
+	@diff -q $(ECO_SWEPT_LIST) $(ECO_DIR)/checks/swept.toml || { echo "$(ECO_SWEPT_LIST) is not the list of the last ECO build, run make eco-swept-list"; exit 1; }
+	@echo "$(ECO_SWEPT_LIST) is up to date with the ECO build"

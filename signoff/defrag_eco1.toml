@@ -1,4 +1,4 @@
-include = "signoff/defrag.limits.toml"
+include = ["signoff/defrag.limits.toml", "signoff/defrag_eco1_swept.toml"]
 design = "build/eco1/design.json"
 patience = 3
 
@@ -104,10 +104,10 @@ max = 57.245
 
 # FROZEN RELEASE 1.0
 # The ECO edits release 1.0's routed database. Placement, pins and their order, the outline and the
-# clock tree are kept, but for the cells that the new logic left dead and the new registers on the tree.
+# clock tree are kept, but for the cells that the new logic left dead, the new registers on the tree and
+# the spare flops. Their list is generated from the ECO's sweep report into the second included file.
 
 [frozen]
 start = "build/pnr/final/defrag.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_core_regs.verify_count_q*", "u_host.hresp*"]
-reason = "the new registers are new sinks of existing clock leaves; the swept cells are the old logic ahead of the changed registers and hresp, which nothing reads any more"
+reason = "the new registers are new sinks of existing clock leaves, the spare flops are new cells whose clock pins are tied low, and the swept cells are the old logic ahead of the changed registers and hresp, which nothing reads any more"

@@ -52,9 +52,9 @@ proc patch_net {reference} {
             if {$net eq "NULL"} { error "port $name has no net" }
             # New logic on an input joins it behind the port's own buffer.
             set loads [$net getITerms]
-            if {[$port getIoType] eq "INPUT" && [llength $loads] == 1
-                && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} {
-                set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+            if {[$port getIoType] eq "INPUT" && [llength $loads] == 1} {
+                set buffer [[lindex $loads 0] getInst]
+                if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} { set net [[$buffer findITerm Y] getNet] }
             }
             return $net
         }
