@@ -11,6 +11,7 @@ import sys
 
 PATTERNS = 8192  # random patterns of each kind in a signature
 WORDS = 3 * PATTERNS
+PROOF_INPUTS = 14  # inputs of a reused net, each of whose assignments is tried
 
 
 # LIBERTY
@@ -257,7 +258,7 @@ class Evaluator:
             _, register, pin = key.split(':', 2)
             name, _ = self.driver[net]
             cell = self.cells[self.instances[name]['master']]
-            state = self.source('state:' + register)
+            state = self.source('state:' + register) if self.mask.bit_length() == WORDS else self.source(key)
             variables = {cell['ff']['state']: state, cell['ff']['inverse']: state ^ self.mask}
             return self.apply(cell['pins'][pin]['function'], variables)
         return self.source(key)
@@ -281,6 +282,50 @@ class Evaluator:
             if info['direction'] == 'input' and input_pin not in variables:
                 variables[input_pin] = 0
         return self.apply(cell['pins'][pin]['function'], variables)
+
+    def support(self, net, limit):
+        """Boundary keys that a net depends on, or None past the limit."""
+        seen = set()
+        keys = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            key = self.net_key(current)
+            if key is not None:
+                if key in self.held:
+                    continue
+                keys.add(key)
+                if len(keys) > limit:
+                    return None
+                continue
+            name, _ = self.driver[current]
+            instance = self.instances[name]
+            stack.extend(input_net for input_pin, input_net in instance['pins'].items()
+                         if self.is_input(instance, input_pin))
+        return frozenset(keys)
+
+    def truth_table(self, net, order):
+        """A net's value over every assignment of the boundary keys in order."""
+        width = 1 << len(order)
+        columns = {}
+        for index, key in enumerate(order):
+            block = 1 << index
+            pattern = 0
+            for start in range(block, width, 2 * block):
+                pattern |= ((1 << block) - 1) << start
+            columns[key] = pattern
+        full = (1 << width) - 1
+        saved = (self.values, self.mask, self.source)
+        self.values = {}
+        self.mask = full
+        self.source = lambda key: (full if self.held[key] else 0) if key in self.held else columns[key]
+        try:
+            return self.value(net)
+        finally:
+            self.values, self.mask, self.source = saved
 
     def next_state(self, name):
         """Next state of a register with its scan enable held, as a signature."""
@@ -339,12 +384,35 @@ def build_patch(base, patched, base_ports, prefix, ignored):
     changed += sorted(key for key in base_points if counterpart[key] in patched_points
                       and base_points[key][2] != patched_points[counterpart[key]][2])
 
+    # An endpoint that a new register reaches has changed, even where the signatures agree.
+    old_registers = {base_name(name) for name in base.instances if base.kind(name) == 'register'}
+    new_keys = {'register:%s:QN' % base_name(name) for name in patched.instances
+                if patched.kind(name) == 'register' and base_name(name) not in old_registers}
+    for key in sorted(set(base_points) - set(changed)):
+        kind, name, _ = patched_points[counterpart[key]]
+        instance = patched.instances.get(name)
+        inputs = [net for pin, net in instance['pins'].items()
+                  if patched.is_input(instance, pin) and not pin.lower().endswith('clk')] if instance else [name]
+        if any(new_keys & (patched.support(net, 1 << 30) or set()) for net in inputs if net in patched.driver):
+            changed.append(key)
+    changed.sort()
+
     base_registers = {base_name(name): name for name in base.instances if base.kind(name) == 'register'}
     new_registers = sorted(name for name in patched.instances
                            if patched.kind(name) == 'register' and base_name(name) not in base_registers)
 
     cells = {}
     nets = {}
+
+    # A net of the routed netlist is reused only when it has the same inputs and the same value under
+    # every assignment of them. Signatures alone miss differences that need a rare input, such as one
+    # address.
+    def proven_equal(patched_net, base_net):
+        patched_support = patched.support(patched_net, PROOF_INPUTS)
+        if patched_support is None or patched_support != base.support(base_net, PROOF_INPUTS):
+            return False
+        order = sorted(patched_support)
+        return patched.truth_table(patched_net, order) == base.truth_table(base_net, order)
 
     def map_net(net):
         if net in nets:
@@ -368,7 +436,7 @@ def build_patch(base, patched, base_ports, prefix, ignored):
         if key is not None:
             raise SystemExit('cannot map net %s (%s)' % (net, key))
         signature = patched.value(net)
-        if signature in base_signatures:
+        if signature in base_signatures and proven_equal(net, base_signatures[signature]):
             nets[net] = {'net': base_signatures[signature]}
             return nets[net]
         nets[net] = {'new': prefix + 'net_' + str(len(nets))}

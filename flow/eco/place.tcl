@@ -14,9 +14,10 @@ close $file
 remove_fillers
 
 # FIRST PLACES
-# Each new cell starts at the mean place of the placed cells it shares a net with, leaving out wide nets,
-# and the cells that only meet other new cells follow in later rounds.
-set wide_net 24
+# Each new cell starts at the mean place of the placed cells it shares a net with, leaving out wide nets
+# such as resets (a COUNT bit, with 34 pins, still counts), and the cells that only meet other new cells
+# follow in later rounds.
+set wide_net 40
 set unplaced [lmap inst [$block getInsts] { expr {[$inst isPlaced] ? [continue] : $inst} }]
 puts "[llength $unplaced] new cells to place"
 set round 0

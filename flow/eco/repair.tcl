@@ -45,6 +45,15 @@ foreach net [$block getNets] {
 }
 puts "[dict size $new_cells] new cells may change, [llength $held_cells] cells and [llength $held_nets] nets are held"
 
+# Old cells are locked before any repair, since the repair commands legalize as they insert.
+set relocked {}
+foreach inst $locked_cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend relocked $inst
+    }
+}
+
 # EXTRACTED WIRES AT ONE CORNER
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 puts "routed: [timing_figures]"
@@ -57,13 +66,6 @@ if {$corner eq $setup_corner} {
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold $hold_margin_routed
-set relocked {}
-foreach inst $locked_cells {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend relocked $inst
-    }
-}
 detailed_placement
 foreach inst $relocked { $inst setPlacementStatus PLACED }
 check_placement
