@@ -138,3 +138,123 @@ are named as in the Drywall-DEFRAG testbench note (section Runs).
      - After a core reset the core waits to see the request low. The port
        drops its request when ``core_awake`` falls.
      - corereset
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (the VERIFY register, the count compare in the contexts and
+``hresp`` from its own flop) was reviewed before any work, with five findings
+(E1-1 to E1-5). The landed specification, RTL patch, testbench patch and the
+first ECO layouts were then reviewed by one reviewer who had no part in them,
+with nine findings (E1-R1 to E1-R9). Runs E1 to E4 are the ECO runs of the runs
+table, and bench runs are those of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1-1
+     - COUNT written as 0. MATCHED is 0 at alignment, so the move verified
+       in the next cycle, about 126 advances before any compare, and a line
+       whose copies differ verified again after every mismatch.
+     - serious
+     - A written 0 is held as 1 and reads back as 1.
+     - failing (a move whose copies differ everywhere never verifies, and
+       VERIFY reads 1), regs
+   * - E1-2
+     - COUNT counted one multiframe per unit and had four bits, while MATCHED
+       counts every equal overhead block on every owned slot.
+     - serious
+     - COUNT is in MATCHED's unit, 16 bits wide, reset 4.
+     - moves (COUNT at 4 never written, at 1, and at 9 for an eight-slot
+       client)
+   * - E1-3
+     - Bringing in the new cones leaves old gates dead, and sweeping them
+       fails the frozen placement item.
+     - serious
+     - The swept cells are listed under the frozen exceptions from the ECO's
+       sweep report, and the ECO has goals of its own on cells added,
+       removed and nets rerouted.
+     - ECO sign-off, frozen and goals (run E4)
+   * - E1-4
+     - One chain for the new ``core_clk`` and ``hclk`` flops would cross
+       clock trees.
+     - minor
+     - Each new flop joins a chain of its own clock behind its nearest
+       register on the same clock.
+     - ``make eco-own-checks`` (scan shift simulation of the ECO netlist)
+   * - E1-5
+     - The 1.0 bench writes all ones to 0x020 as an unmapped address and
+       expects 0.
+     - minor
+     - The unmapped case moves to 0x030, and the sweep takes 0x020 as
+       mapped.
+     - regs
+   * - E1-R1
+     - A TABLE[1] write sent six contexts to IDLE and COUNT to 4 in the ECO
+       netlist. The patch search had reused a net of release 1.0 ("core
+       reset or TABLE[1] load") on random signatures alone, and a write to
+       0x604 came up about once in 4,096 patterns.
+     - serious
+     - A net is reused only when it has the same inputs and the same value
+       under every assignment of them (14 inputs at most).
+     - ECO sign-off, equiv (run E4)
+   * - E1-R2
+     - VERIFY read back 0xFFD6 for 0xFFFF in the ECO netlist, since three
+       read-data bits were taken as unchanged.
+     - serious
+     - Every endpoint that a new register reaches is taken as changed.
+     - ECO sign-off, equiv and gate-level regs (run E4)
+   * - E1-R3
+     - Setup at SS missed by 143 ps (sign-off) from COUNT to the context
+       state registers. The COUNT flops stood beside their write data, 90 um
+       from the contexts, and the compare was a ripple of eight gates.
+     - serious
+     - Synthesis of the patched copy against a core clock 150 ps shorter,
+       COUNT flops pulled towards their loads, and old nets tapped by a
+       buffer beside far new loads. Not closed, see the runs record.
+     - ECO sign-off, slack
+   * - E1-R4
+     - ``haddr[7:4]`` drove new logic with no port buffer between.
+     - minor
+     - New logic on an input joins it behind the port's buffer.
+     - ECO sign-off, electrical
+   * - E1-R5
+     - 21 old cells moved one site in the repair stages.
+     - minor
+     - Old cells are locked before every repair command.
+     - ECO sign-off, frozen
+   * - E1-R6
+     - The spare flops have no scan input, so a later fix that uses one adds
+       a flop on no chain.
+     - minor
+     - None in ECO 1. A fix that uses a spare flop must swap it for a scan
+       flop of the same footprint class in its own ECO, or accept the
+       coverage loss.
+     - not covered
+   * - E1-R7
+     - A context released after 128 advances and armed again keeps its
+       guard, and a compare in flight at ARM lands after MATCHED is cleared,
+       so with COUNT at 1 the move verified one cycle after alignment with
+       no compare since. Release 1.0 needed four such stale matches.
+     - minor
+     - None in ECO 1. Clearing MATCHED and MISMATCHES at alignment is the
+       proposed fix for a later change.
+     - not covered
+   * - E1-R8
+     - A VERIFY write that lowers COUNT and a mismatch compared during the
+       access give two outcomes, and the specification did not say the
+       order is free.
+     - minor
+     - The interface note gives both orders as allowed.
+     - the model takes the access window as free
+   * - E1-R9
+     - The first ECO sign-off ran without the testbench patch.
+     - serious
+     - The patched testbench and model are in the patch.
+     - ECO sign-off, bench, coverage and mutants (run E4)

@@ -367,8 +367,9 @@ context compares with the current COUNT in every cycle:
   it needs the new COUNT.
 - A write in IDLE, ARMED, BRIDGED, SWITCHED or FAILED changes nothing until
   the move is in ALIGNED.
-- A written 0 is held as 1, and reads return 1, so a move always needs one
-  equal overhead block after the guard. Bits [31:16] of a write are ignored.
+- A written 0 is held as 1, and reads return 1, so a move needs at least one
+  equal overhead block counted since ARM. Bits [31:16] of a write are
+  ignored.
   A COUNT of 65,535 is reached only when MATCHED saturates.
 
 With the reset value 4 the block behaves as release 1.0, which had no VERIFY
@@ -545,6 +546,10 @@ When requests meet
   applied to the table and the context goes to IDLE.
 - A host map write and a lookup of the same word are covered in
   Classification.
+- A VERIFY write and a compare of the same move during the access may be
+  taken in either order. A move whose MATCHED reaches a lowered COUNT while a
+  mismatch is compared can therefore verify and return to ALIGNED, or stay in
+  ALIGNED.
 - Two core accesses never overlap. The next one starts when the handshake has
   returned to idle.
 
