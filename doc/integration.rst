@@ -273,3 +273,34 @@ The model writer takes the two inputs of the gate ahead of ``hresp`` that
 carry one signal as switching together, which the flat timing does not. The
 model is pessimistic there, so the check fails and the difference is left as
 it is.
+
+Release 1.1 (ECO 1)
+-------------------
+
+ECO 1 adds the VERIFY register, moves ``hresp`` onto a flop of its own and
+adds spare-cell groups. It is made on the routed database of release 1.0, so
+the outline, pins, pin order, placement of every kept cell and the clock
+trees are those above, and the views of ``make eco-views`` are written into
+``build/eco1/pnr/views`` by the same scripts. Release 1.1 is not signed off
+yet (see the README), so its views are for trial integration only.
+
+Register map. VERIFY at 0x020 holds COUNT [15:0], reset 4, in MATCHED's unit
+(Drywall-DEFRAG interface, section Registers). Software written for release
+1.0 never writes it and sees no change. 0x020 was unmapped before and read 0.
+
+``hresp``. The port is now driven from a flop on ``hclk`` through the port
+and hold buffers of release 1.0, with the same cycle behaviour at the port.
+Its arc in the timing model is a clock-to-output arc from ``hclk`` alone, so
+the pessimism of release 1.0's model on ``hresp`` (two decode inputs taken as
+switching together) is gone. ``make model-check`` on the ECO's views gives the
+figures of run E4.
+
+Spare cells. Twelve groups stand among the control logic: six in the move
+controller, two by the read pointer, two in the register port at the west
+end, and one each in the core registers and the core side of the handshake.
+Each group holds two NAND2, two NOR2, two inverters, a buffer, an AOI22, an
+OAI22, an XOR2, a NAND3 and two flops (``DFFHQNx1``), with every input tied
+low by the group's own tie cell and the outputs open. The 168 cells take 21.5
+um2. The flops have no scan input, so a later fix that uses one leaves it off
+the chains. ``build/eco1/pnr/reports/eco_spares.tsv`` lists each cell and its
+place.
