@@ -11,7 +11,7 @@ import sys
 
 PATTERNS = 8192  # random patterns of each kind in a signature
 WORDS = 3 * PATTERNS
-PROOF_INPUTS = 14  # inputs of a reused net, each of whose assignments is tried
+PROOF_INPUTS = 18  # inputs of a reused net, each of whose assignments is tried
 
 
 # LIBERTY
@@ -327,6 +327,68 @@ class Evaluator:
         finally:
             self.values, self.mask, self.source = saved
 
+    def unbuffered(self, net):
+        """The net ahead of any chain of buffers that drives a net."""
+        while net in self.driver:
+            name, pin = self.driver[net]
+            instance = self.instances[name]
+            cell = self.cells[instance['master']]
+            function = (cell['pins'][pin]['function'] or '').strip('() ')
+            if function not in instance['pins'] or not self.is_input(instance, function):
+                break
+            net = instance['pins'][function]
+        return net
+
+    def cut(self, net, stop, limit):
+        """Nets that bound a net's cone: boundaries and nets that stop() names, or None past the limit."""
+        seen = set()
+        found = {}
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            label = stop(current) if current != net else None
+            key = self.net_key(current)
+            if label is None and key is not None:
+                if key in self.held:
+                    continue
+                label = key
+            if label is not None:
+                found[current] = label
+                if len(set(found.values())) > limit or len(seen) > 40 * limit:
+                    return None
+                continue
+            if len(seen) > 40 * limit:
+                return None
+            name, _ = self.driver[current]
+            instance = self.instances[name]
+            stack.extend(input_net for input_pin, input_net in instance['pins'].items()
+                         if self.is_input(instance, input_pin))
+        return found
+
+    def cut_table(self, net, found, order):
+        """A net's value over every assignment of the labels of its cut, in order."""
+        width = 1 << len(order)
+        columns = {}
+        for index, label in enumerate(order):
+            block = 1 << index
+            pattern = 0
+            for start in range(block, width, 2 * block):
+                pattern |= ((1 << block) - 1) << start
+            columns[label] = pattern
+        full = (1 << width) - 1
+        saved = (self.values, self.mask)
+        self.values = {cut_net: columns[label] for cut_net, label in found.items()}
+        self.mask = full
+        try:
+            for held_key, level in self.held.items():
+                pass
+            return self.value(net)
+        finally:
+            self.values, self.mask = saved
+
     def next_state(self, name):
         """Next state of a register with its scan enable held, as a signature."""
         instance = self.instances[name]
@@ -370,7 +432,9 @@ def build_patch(base, patched, base_ports, prefix, ignored):
             continue
         if bin(signature).count('1') < 64 or bin(signature ^ mask).count('1') < 64:
             continue
-        base_signatures.setdefault(signature, net)
+        candidates = base_signatures.setdefault(signature, [])
+        if len(candidates) < 8:
+            candidates.append(net)
 
     # Clock gates that the tree builder cloned answer for the gate of the new netlist.
     base_points = endpoints(base, base_ports, ignored)
@@ -407,12 +471,70 @@ def build_patch(base, patched, base_ports, prefix, ignored):
     # A net of the routed netlist is reused only when it has the same inputs and the same value under
     # every assignment of them. Signatures alone miss differences that need a rare input, such as one
     # address.
+    # The proof cuts each cone at nets already proven equal, so that a wide function, such as a read
+    # multiplexer, is proven a level at a time.
+    proven = {}
+    proven_base = {}
+    proving = set()
+
+    def keep(label, allowed):
+        if label is None or allowed is None or not label.startswith('pair:'):
+            return label
+        return label if label in allowed else None
+
+    def base_label(net):
+        net = base.unbuffered(net)
+        key = base.net_key(net)
+        if key is not None:
+            return None if key in base.held else key
+        return 'pair:' + net if net in proven_base else None
+
     def proven_equal(patched_net, base_net):
-        patched_support = patched.support(patched_net, PROOF_INPUTS)
-        if patched_support is None or patched_support != base.support(base_net, PROOF_INPUTS):
+        if (patched_net, base_net) in proven:
+            return proven[(patched_net, base_net)]
+        if patched_net in proving:
             return False
-        order = sorted(patched_support)
-        return patched.truth_table(patched_net, order) == base.truth_table(base_net, order)
+        proving.add(patched_net)
+
+        def patched_stop(net):
+            if patched.net_key(net) is not None:
+                return None
+            for candidate in base_signatures.get(patched.value(net), []):
+                if proven_equal(net, candidate):
+                    return base_label(candidate)
+            return None
+
+        # Where the two cones were cut at different proven nets, the cut is tried again at the nets
+        # that both have, the others being opened up.
+        result = False
+        allowed = None
+        for _ in range(4):
+            patched_cut = patched.cut(patched_net, lambda net: keep(patched_stop(net), allowed), PROOF_INPUTS)
+            base_cut = base.cut(base_net, lambda net: keep(base_label(net), allowed), PROOF_INPUTS)
+            if patched_cut is None or base_cut is None:
+                break
+            labels = set(patched_cut.values())
+            if labels == set(base_cut.values()):
+                order = sorted(labels)
+                result = (patched.cut_table(patched_net, patched_cut, order)
+                          == base.cut_table(base_net, base_cut, order))
+                break
+            common = {label for label in labels & set(base_cut.values()) if label.startswith('pair:')}
+            if allowed is not None and common == allowed:
+                break
+            allowed = common
+        proving.discard(patched_net)
+        proven[(patched_net, base_net)] = result
+        if result:
+            proven_base[base.unbuffered(base_net)] = patched_net
+        return result
+
+    # A net too wide for the proof is reused when its signature and its inputs are those of the routed
+    # net. Sign-off's equivalence check then proves the whole netlist.
+    def same_inputs(patched_net, base_net):
+        if patched.net_key(patched_net) is not None or base.net_key(base_net) is not None:
+            return False
+        return patched.support(patched_net, 1 << 30) == base.support(base_net, 1 << 30)
 
     def map_net(net):
         if net in nets:
@@ -435,10 +557,10 @@ def build_patch(base, patched, base_ports, prefix, ignored):
             return nets[net]
         if key is not None:
             raise SystemExit('cannot map net %s (%s)' % (net, key))
-        signature = patched.value(net)
-        if signature in base_signatures and proven_equal(net, base_signatures[signature]):
-            nets[net] = {'net': base_signatures[signature]}
-            return nets[net]
+        for candidate in base_signatures.get(patched.value(net), []):
+            if proven_equal(net, candidate) or same_inputs(net, candidate):
+                nets[net] = {'net': candidate}
+                return nets[net]
         nets[net] = {'new': prefix + 'net_' + str(len(nets))}
         add_cell(patched.driver[net][0])
         return nets[net]

@@ -94,7 +94,7 @@ for {set round 0} {$round < $spread_rounds} {incr round} {
 # A net of the old logic that reaches new pins far from its driver, or many of them, does so through a
 # buffer of its own beside those pins, so the old paths through it see one short load and not a long
 # wire.
-set tap_reach [dbu 8.0]
+set tap_reach [dbu 12.0]
 set tap_loads 3
 set tap_cell BUFx2_ASAP7_75t_R
 set new_set {}
