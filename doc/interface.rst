@@ -357,11 +357,14 @@ a mismatch clears MATCHED, "no mismatch since" needs no other record. Every
 context compares with the current COUNT in every cycle:
 
 - COUNT is written by the core in the cycle in which it carries out the
-  write, and every context uses the new value from the next core cycle. That
-  is before the AHB write completes, so once the write has completed every
-  move follows the new value.
+  write, and reaches the contexts through one register stage, so every
+  context uses the new value from the second core cycle after that cycle.
+  That is before the AHB write completes, so once the write has completed
+  every move follows the new value. A read of VERIFY returns the new value
+  from the cycle after the write.
 - A move in ALIGNED whose MATCHED already reaches a lowered COUNT verifies
-  in the cycle after the write is carried out, without a further match.
+  in the second cycle after the write is carried out, without a further
+  match.
 - A move in ALIGNED waits for a raised COUNT. A move in VERIFIED stays there
   when COUNT is raised, and returns to ALIGNED only on a mismatch, after which
   it needs the new COUNT.
