@@ -63,12 +63,16 @@ if {[llength $unplaced]} { error "[llength $unplaced] new cells meet no placed c
 
 # SPREAD ALONG THE PATHS
 # A chain of new cells between two placed registers would otherwise keep the first places of its ends.
-# Each new cell moves to the mean of all the cells it meets, old and new, over a number of rounds, so the
-# chain is laid out along the path.
+# Each new cell moves to the weighted mean of all the cells it meets, over a number of rounds, so the
+# chain is laid out along the path. Old cells weigh more, so that a new gate in front of an old register
+# stays beside it.
 set spread_rounds 30
+set old_weight 4
 set file [open $reports/eco_added.tsv]
 set new_cells [lmap line [lrange [split [read -nonewline $file] \n] 1 end] { $block findInst [lindex [split $line \t] 0] }]
 close $file
+set new_set {}
+foreach inst $new_cells { dict set new_set $inst 1 }
 for {set round 0} {$round < $spread_rounds} {incr round} {
     set moves {}
     foreach inst $new_cells {
@@ -79,10 +83,12 @@ for {set round 0} {$round < $spread_rounds} {incr round} {
             if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
             if {[llength [$net getITerms]] > $wide_net} continue
             foreach other [$net getITerms] {
-                if {[$other getInst] eq $inst} continue
-                lassign [[$other getInst] getLocation] x y
-                lappend xs $x
-                lappend ys $y
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                lassign [$neighbour getLocation] x y
+                set weight [expr {[dict exists $new_set $neighbour] ? 1 : $old_weight}]
+                lappend xs {*}[lrepeat $weight $x]
+                lappend ys {*}[lrepeat $weight $y]
             }
         }
         if {[llength $xs]} { lappend moves $inst [expr {round([mean $xs])}] [expr {round([mean $ys])}] }
@@ -97,8 +103,6 @@ for {set round 0} {$round < $spread_rounds} {incr round} {
 set tap_reach [dbu 12.0]
 set tap_loads 3
 set tap_cell BUFx2_ASAP7_75t_R
-set new_set {}
-foreach inst $new_cells { dict set new_set $inst 1 }
 set nets {}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
