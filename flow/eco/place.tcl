@@ -65,7 +65,8 @@ if {[llength $unplaced]} { error "[llength $unplaced] new cells meet no placed c
 # A chain of new cells between two placed registers would otherwise keep the first places of its ends.
 # Each new cell moves to the weighted mean of all the cells it meets, over a number of rounds, so the
 # chain is laid out along the path. Old cells weigh more, so that a new gate in front of an old register
-# stays beside it.
+# stays beside it, and a net's pull is shared among its pins, so a wide select net does not herd its
+# loads together.
 set spread_rounds 30
 set old_weight 4
 set file [open $reports/eco_added.tsv]
@@ -76,22 +77,25 @@ foreach inst $new_cells { dict set new_set $inst 1 }
 for {set round 0} {$round < $spread_rounds} {incr round} {
     set moves {}
     foreach inst $new_cells {
-        set xs {}
-        set ys {}
+        set total 0.0
+        set sum_x 0.0
+        set sum_y 0.0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK}} continue
-            if {[llength [$net getITerms]] > $wide_net} continue
+            set pins [llength [$net getITerms]]
+            if {$pins > $wide_net || $pins < 2} continue
             foreach other [$net getITerms] {
                 set neighbour [$other getInst]
                 if {$neighbour eq $inst} continue
                 lassign [$neighbour getLocation] x y
-                set weight [expr {[dict exists $new_set $neighbour] ? 1 : $old_weight}]
-                lappend xs {*}[lrepeat $weight $x]
-                lappend ys {*}[lrepeat $weight $y]
+                set weight [expr {([dict exists $new_set $neighbour] ? 1.0 : $old_weight) / ($pins - 1)}]
+                set total [expr {$total + $weight}]
+                set sum_x [expr {$sum_x + $weight * $x}]
+                set sum_y [expr {$sum_y + $weight * $y}]
             }
         }
-        if {[llength $xs]} { lappend moves $inst [expr {round([mean $xs])}] [expr {round([mean $ys])}] }
+        if {$total > 0} { lappend moves $inst [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}] }
     }
     foreach {inst x y} $moves { $inst setLocation $x $y }
 }
