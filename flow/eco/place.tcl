@@ -101,9 +101,9 @@ for {set round 0} {$round < $spread_rounds} {incr round} {
 }
 
 # TAPS
-# A net of the old logic that reaches new pins far from its driver, or many of them, does so through a
-# buffer of its own beside those pins, so the old paths through it see one short load and not a long
-# wire.
+# An old gate that gains new loads drives them through a buffer of its own, placed beside the gate, so
+# the old paths through it see one small load more and nothing else. A register or port buffer, which
+# drives strongly, does so only where the new pins lie far away or are many, with the buffer beside them.
 set tap_reach [dbu 12.0]
 set tap_loads 3
 set tap_cell BUFx2_ASAP7_75t_R
@@ -135,7 +135,8 @@ foreach net [dict keys $nets] {
         lappend xs $x
         lappend ys $y
     }
-    if {$reach <= $tap_reach && [llength $loads] < $tap_loads} continue
+    set gate [expr {![regexp {^(DFF|SDF|BUF|HB)} [[$source getMaster] getName]] && ![[$source getMaster] isBlock]}]
+    if {!$gate && $reach <= $tap_reach && [llength $loads] < $tap_loads} continue
     set name eco1_tap_[llength $taps]
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] $name]
     set tapped [odb::dbNet_create $block ${name}_out]
@@ -145,7 +146,11 @@ foreach net [dict keys $nets] {
         $iterm disconnect
         $iterm connect $tapped
     }
-    $tap setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    if {$gate} {
+        $tap setLocation $source_x $source_y
+    } else {
+        $tap setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+    }
     $tap setPlacementStatus PLACED
     lappend taps $tap
 }
