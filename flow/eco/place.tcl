@@ -101,8 +101,8 @@ for {set round 0} {$round < $spread_rounds} {incr round} {
 }
 
 # TAPS
-# An old gate that gains new loads drives them through a buffer of its own, placed beside the gate, so
-# the old paths through it see one small load more and nothing else. A register or port buffer, which
+# An old gate that gains new loads, and keeps old ones, drives the new loads through a buffer of its
+# own, placed beside the gate, so the old paths through it see one small load more and nothing else. A register or port buffer, which
 # drives strongly, does so only where the new pins lie far away or are many, with the buffer beside them.
 set tap_reach [dbu 12.0]
 set tap_loads 3
@@ -135,6 +135,10 @@ foreach net [dict keys $nets] {
         lappend xs $x
         lappend ys $y
     }
+    set old_loads [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && ![dict exists $new_set [$iterm getInst]] ? $iterm : [continue]}
+    }]
+    if {![llength $old_loads] && ![llength [$net getBTerms]]} continue
     set gate [expr {![regexp {^(DFF|SDF|BUF|HB)} [[$source getMaster] getName]] && ![[$source getMaster] isBlock]}]
     if {!$gate && $reach <= $tap_reach && [llength $loads] < $tap_loads} continue
     set name eco1_tap_[llength $taps]
