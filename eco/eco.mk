@@ -74,7 +74,7 @@ eco-own-checks: $(ECO_DESIGN)
 # hold it to the report of the last build.
 ECO_SWEPT_LIST := signoff/defrag_eco1_swept.toml
 ECO_SWEPT = python3 flow/eco/swept_list.py --swept $(ECO_DIR)/pnr/reports/eco_swept.tsv \
-  --pattern 'u_core_regs.verify_count_q*' --pattern 'u_host.hresp*' --pattern 'spare_*_flop_*'
+  --patch $(ECO_DIR)/pnr/patch.json --pattern 'spare_*_flop_*'
 
 .PHONY: eco-swept-list check-eco-swept-list
 eco-swept-list:
