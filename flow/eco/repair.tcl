@@ -60,9 +60,11 @@ puts "routed: [timing_figures]"
 
 # REPAIR
 # The slow corner mends slew, load and fanout of the new nets and then setup, and both corners mend hold.
+# Slew and load are mended with a margin, since sign-off's extraction reads a little more load.
+set eco_slew_margin 10
 global_route -start_incremental
 if {$corner eq $setup_corner} {
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold $hold_margin_routed
