@@ -144,9 +144,9 @@ Review of ECO 1
 
 The plan of ECO 1 (the VERIFY register, the count compare in the contexts and
 ``hresp`` from its own flop) was reviewed before any work, with five findings
-(E1-1 to E1-5). The landed specification, RTL patch, testbench patch and the
-first ECO layouts were then reviewed by one reviewer who had no part in them,
-with nine findings (E1-R1 to E1-R9). Runs E1 to E4 are the ECO runs of the runs
+(E1-1 to E1-5). The landed specification, the RTL patch and the first ECO
+layouts were then reviewed by one reviewer who had no part in them, with nine
+findings (E1-R1 to E1-R9). Runs R20 to R32 are the ECO runs of the runs
 table, and bench runs are those of the patched testbench.
 
 .. list-table::
@@ -180,7 +180,7 @@ table, and bench runs are those of the patched testbench.
      - The swept cells are listed under the frozen exceptions from the ECO's
        sweep report, and the ECO has goals of its own on cells added,
        removed and nets rerouted.
-     - ECO sign-off, frozen and goals (run E4)
+     - ECO sign-off, frozen and goals (run R31)
    * - E1-4
      - One chain for the new ``core_clk`` and ``hclk`` flops would cross
        clock trees.
@@ -203,13 +203,13 @@ table, and bench runs are those of the patched testbench.
      - serious
      - A net is reused only when it has the same inputs and the same value
        under every assignment of them (14 inputs at most).
-     - ECO sign-off, equiv (run E4)
+     - ECO sign-off, equiv (run R31)
    * - E1-R2
      - VERIFY read back 0xFFD6 for 0xFFFF in the ECO netlist, since three
        read-data bits were taken as unchanged.
      - serious
      - Every endpoint that a new register reaches is taken as changed.
-     - ECO sign-off, equiv and gate-level regs (run E4)
+     - ECO sign-off, equiv and gate-level regs (run R31)
    * - E1-R3
      - Setup at SS missed by 143 ps (sign-off) from COUNT to the context
        state registers. The COUNT flops stood beside their write data, 90 um
@@ -257,4 +257,4 @@ table, and bench runs are those of the patched testbench.
      - The first ECO sign-off ran without the testbench patch.
      - serious
      - The patched testbench and model are in the patch.
-     - ECO sign-off, bench, coverage and mutants (run E4)
+     - ECO sign-off, bench, coverage and mutants (run R31)

@@ -293,7 +293,7 @@ and hold buffers of release 1.0, with the same cycle behaviour at the port.
 Its arc in the timing model is a clock-to-output arc from ``hclk`` alone, so
 the pessimism of release 1.0's model on ``hresp`` (two decode inputs taken as
 switching together) is gone. ``make model-check`` on the ECO's views gives the
-figures of run E4.
+figures of run R31.
 
 Spare cells. Twelve groups stand among the control logic: six in the move
 controller, two by the read pointer, two in the register port at the west

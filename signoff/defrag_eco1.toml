@@ -111,3 +111,25 @@ max = 57.245
 start = "build/pnr/final/defrag.def"
 keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the new registers are new sinks of existing clock leaves, the spare flops are new cells whose clock pins are tied low, and the swept cells are the old logic ahead of the changed registers and hresp, which nothing reads any more"
+
+# SIZE OF THE ECO
+# The patch brings in 761 cells. Each old net that they read may get one tap buffer, repair adds a few
+# per cent, and the twelve spare groups hold 168 cells, so at most 2.1 x 761 + 168 cells are added and at
+# least the patch and the spares. The swept cells are the old form of the changed cones, no more than
+# the patch. A new cell changes four nets at most on average, so at most 4 x (761 + 168) nets are
+# routed again.
+
+[[goal]]
+figure = "cells_added"
+min = 929
+max = 1766
+
+[[goal]]
+figure = "cells_removed"
+min = 1
+max = 761
+
+[[goal]]
+figure = "nets_rerouted"
+min = 1
+max = 3716
