@@ -45,7 +45,8 @@ eco-synth: $(ECO_DESIGN)
 
 # VIEWS, SIGN-OFF AND OWN CHECKS OF RELEASE 1.1
 # Release 1.0's view and check rules run on the ECO's layout. The ECO's final files are named as old,
-# so that those rules never try to rebuild them with release 1.0's stages.
+# so that those rules never try to rebuild them with release 1.0's stages, and the views are therefore
+# written afresh each time.
 ECO_SIGNOFF_CONFIG ?= signoff/defrag_eco1.toml
 ECO_OLD = $(addprefix -o ,$(addprefix $(ECO_DIR)/pnr/final/defrag.,odb def v spef gds))
 ECO_CHECKS = PNR_DIR=$(ECO_DIR)/pnr CHECKS_DIR=$(ECO_DIR)/checks PINS_DIR=$(ECO_DIR)/checks/pins \
@@ -54,6 +55,7 @@ ECO_CHECKS = PNR_DIR=$(ECO_DIR)/pnr CHECKS_DIR=$(ECO_DIR)/checks PINS_DIR=$(ECO_
 .PHONY: eco-views eco-signoff-run eco-own-checks
 
 eco-views: eco
+	rm -rf $(ECO_DIR)/pnr/views
 	$(MAKE) --no-print-directory views $(ECO_CHECKS) $(ECO_OLD)
 
 eco-signoff-run:

@@ -101,17 +101,22 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, side by side, the sign-off command on the RTL and testbench
-(`signoff run signoff/defrag.toml --only lock,design,bench,coverage,mutants`),
-and the flow through global placement with scan stitched, the floorplan and
-scan check, the equivalence proof of the stitched netlist against the RTL,
-and `signoff run --early` on the placed design. `make signoff` rebuilds the
-block from a clean checkout to GDS and runs the whole sign-off and the
-project's own checks (scan shift simulation, four-state reset check, target
-measurements, pin, constraint and model checks). Targets of their own:
-`make synth`, `make place`, `make final`, `make views`, `make scan-sim`,
-`make xcheck`, `make targets`, `make check-pins`, `make views-check`, `make
-model-check`, `make compare-extraction`.
+It runs, side by side, the sign-off command on the RTL and testbench of
+release 1.0 (`signoff run signoff/defrag.toml --only
+lock,design,bench,coverage,mutants`), the same on the patched copy of ECO 1
+(`signoff/defrag_eco1.toml`), and the flow through global placement with
+scan stitched, the floorplan and scan check, the equivalence proof of the
+stitched netlist against the RTL, and `signoff run --early` on the placed
+design. `make signoff` rebuilds release 1.0 from a clean checkout to GDS,
+prints its routed DEF checksum, runs its whole sign-off and the project's own
+checks (scan shift simulation, four-state reset check, target measurements,
+pin, constraint and model checks), then builds ECO 1 on that database, signs
+it off and runs the same own checks on it, with `make model-check` and the
+check of the generated frozen list. Targets of their own: `make synth`, `make
+place`, `make final`, `make views`, `make eco`, `make eco-views`, `make
+eco-own-checks`, `make scan-sim`, `make xcheck`, `make targets`, `make
+check-pins`, `make views-check`, `make model-check`, `make
+compare-extraction`.
 
 The project needs the `signoff` command installed on the machine, which is
 the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
@@ -124,11 +129,12 @@ OpenROAD and KLayout draw the pictures and merge the GDS. Build results go to
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file, in `rtl/files.f` order |
+| `rtl/` | SystemVerilog of release 1.0, one module per file, in `rtl/files.f` order |
+| `eco/` | ECO 1: the patch to the RTL and testbench, and the make rules that apply it to a copy |
 | `models/` | Simulation models of the two macros |
 | `tb/` | Self-checking testbench and reference model |
 | `tests/` | Scan shift and four-state benches, and the bad inputs that each own check is seen to refuse |
-| `flow/` | Constraints by mode (`flow/constraints/`), layout scripts by stage, own checks |
+| `flow/` | Constraints by mode (`flow/constraints/`), layout scripts by stage, ECO 1's stages (`flow/eco/`), own checks |
 | `tools/` | Everything that names the team's tools: make includes, synthesis script, equivalence job |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, register port, design review, skew schedule, integration notes |
