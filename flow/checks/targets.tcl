@@ -158,8 +158,19 @@ foreach port $clock_ports {
     dict set networks $port [clock_network $port]
     foreach iterm [lindex [dict get $networks $port] 0] { dict set reached $iterm 1 }
 }
+# A spare flop has its clock pin tied to a constant by a tie cell. It is no sink of any tree.
+proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [regexp {^TIE} [[[$other getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set macro_clocks {}
 set stray {}
+set tied_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -178,8 +189,16 @@ foreach inst [$block getInsts] {
     }
     foreach pin $pins {
         set iterm [$inst findITerm $pin]
-        if {![dict exists $reached $iterm]} { lappend stray [get_full_name [timing_pin $iterm]] }
+        if {[dict exists $reached $iterm]} continue
+        if {[tied $iterm]} {
+            lappend tied_clocks [get_full_name [timing_pin $iterm]]
+        } else {
+            lappend stray [get_full_name [timing_pin $iterm]]
+        }
     }
+}
+if {[llength $tied_clocks]} {
+    puts "NOTE [llength $tied_clocks] clock pins are tied to a constant and clock nothing, such as [lrange $tied_clocks 0 2]"
 }
 set unscheduled_stray {}
 foreach name $stray {
