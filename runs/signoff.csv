@@ -23,7 +23,7 @@ defrag_eco1,bench_egress_gbps,544.1
 defrag_eco1,bench_latency_cycles,71
 defrag_eco1,bench_steady_from_ns,3819
 defrag_eco1,bench_steady_to_ns,6199
-defrag_eco1,cell_area_um2,7065.53
+defrag_eco1,cell_area_um2,7066.36
 defrag_eco1,core_area_um2,17031.2
 defrag_eco1,die_area_um2,17964
 defrag_eco1,die_aspect,5
@@ -32,8 +32,8 @@ defrag_eco1,exceptions,20
 defrag_eco1,hold_slack_ns,0.017216
 defrag_eco1,max_delays_ns,6.941
 defrag_eco1,period_ns,0.941
-defrag_eco1,power_mw,118.948
-defrag_eco1,setup_slack_ns,0.02081
+defrag_eco1,power_mw,118.947
+defrag_eco1,setup_slack_ns,0.022591
 defrag_eco1,synth_cells,38948
 defrag_eco1,timed_endpoints,36258
-defrag_eco1,wire_length_um,428911
+defrag_eco1,wire_length_um,429050
