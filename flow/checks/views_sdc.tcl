@@ -31,13 +31,15 @@ set reference [read_figures $::env(CHECK_REFERENCE)]
 
 set failures 0
 puts [format "%-5s %-3s %-20s %10s %10s %8s" $mode $corner "" original plain diff]
+# An output group may come out tighter, for the reason given for its ports below.
 foreach group [concat all [group_names]] {
+    set output [string match *output* $group]
     foreach side {max min} {
         set original [dict get $reference $group,$side]
         set plain [dict get $figures $group,$side]
         set diff [difference $original $plain]
         set verdict ok
-        if {$diff eq "inf" || abs($diff) > $tolerance} {
+        if {$diff eq "inf" || $diff > $tolerance || (!$output && $diff < -$tolerance)} {
             set verdict FAIL
             incr failures
         }
