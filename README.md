@@ -22,6 +22,14 @@ chip-level owner's guide to the views is in
 [doc/integration.rst](doc/integration.rst). The SRAM views are typical-only
 models, so timing through the macros, power and IR drop are estimates.
 
+**Release 1.1** is ECO 1 on release 1.0's routed database: a VERIFY register
+that makes the number of matches before a switch programmable, `hresp` from a
+flop of its own, and twelve spare-cell groups. The RTL and testbench of
+release 1.0 stay as they are, and the change is a patch in `eco/` that make
+applies to a copy. `signoff run signoff/defrag_eco1.toml --record` on the ECO
+layout of commit ed81f9c ended SIGNOFF PASS with 29 checks (run R31), and the
+own checks passed on it. See [Release 1.1](#release-11-eco-1) below.
+
 ## Targets and results
 
 | Target (the specification's) | Limit | Measured | Source |
@@ -47,6 +55,41 @@ Each schedule group's members are listed too: the widest group, the read
 clocks, spreads 7.2 ps. Power on the workload is 118.9 mW at TT (sign-off R16), of
 which 103 mW is the SRAMs' Liberty power plus the specification's per-macro
 figures.
+
+## Release 1.1 (ECO 1)
+
+![Routed layout of release 1.1](doc/images/defrag_eco1_routed.png)
+
+`make eco` synthesizes the patched copy, finds the patch against release
+1.0's routed netlist (83 registers and ports changed at first, 116 endpoints
+with the register stage and the read flag, 34 registers new), brings the new
+cones in, sweeps the dead logic, places the new cells with every old cell
+locked, stitches each new flop into a chain of its own clock, adds the spare
+groups, routes the changed nets and repairs the new cells one corner at a
+time. The figures below are from R31 (layout of commit d17ebdf, sign-off
+record committed in 14c9108) and `make targets` on it.
+
+| Target (the specification's) | Limit | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| Setup at SS, both modes | >= 0 | +22.6 ps | +37.3 ps |
+| Hold at SS and FF, both modes | >= 0 | +17.2 ps (FF), +48.9 ps (SS) | +17.2, +48.8 ps |
+| Insertion delay | <= 350 ps | core_clk 323.7, hclk 145.5, tclk 344.1 ps | 323.1, 145.2, 343.5 ps |
+| Unscheduled skew | <= 80 ps | 52.8, 2.1, 52.8 ps | 50.8, 1.8, 50.8 ps |
+| Schedule, each group's mean | within 15 ps | maps -7.0, write clocks -5.2, read clocks -6.6, pointer -0.5 ps off | -6.3, -5.1, -6.5, -0.1 ps |
+| Hold buffers | < 10% of cell area | 3.35% | 3.41% |
+| SLVT share | <= 32% | 4.37% | 4.27% |
+| Static IR drop | <= 3% per rail | VDD 1.33%, VSS 1.38% (estimate) | 1.33%, 1.38% |
+| Throughput, latency | 544 Gb/s, 10 cycles | 544.1 Gb/s, 7 cycles | same |
+| Cells added, removed, nets rerouted | the ECO's goals | 1,492 (929 to 1,766), 372 (at most 761), 3,635 (at most 3,716) | |
+| Placed cells | about 50,000 | 48,356 | 47,236 |
+
+The frozen table of `signoff/defrag_eco1.toml` holds placement, pins, pin
+order, outline and the clock tree to release 1.0's routed DEF, but for the
+372 swept cells, the 34 new registers and the 24 spare flops, listed in the
+generated `signoff/defrag_eco1_swept.toml`. `make model-check` passes on the
+ECO's views, `hresp` included (0.08 ps), and the other own checks pass as on
+release 1.0. How the ECO closed, class by class, is in
+[runs/r20_r31_eco1.rst](runs/r20_r31_eco1.rst).
 
 ## What is closed and what is open
 
@@ -75,14 +118,28 @@ Closed:
   against the routed layout, and the check that the plain constraints time
   the block as its own do, each seen to fail on a bad input.
 - Flat timing across a hierarchy does not apply: the block is one level.
+- ECO 1 (release 1.1): the VERIFY register specified in the interface note,
+  the RTL patch, the testbench and reference model written from the
+  specification (bench 17 of 17, coverage 100% of lines, mutants 29 of 30 and
+  20 of 20), the independent review of the change (14 findings, E1-1 to
+  E1-R9, in the review table), the ECO stages on the frozen database, the
+  views of release 1.1 and SIGNOFF PASS of `signoff/defrag_eco1.toml` (R31),
+  with every own check passing on the ECO's layout.
 
 Open:
 
-- `make model-check` fails: the Liberty model gives `hresp` 13.6 ps less hold
-  slack at SS (6.9 ps at FF) than the flat block, over its 3 ps tolerance,
-  because the model writer takes two inputs of the gate ahead of `hresp` as
-  switching together. The model is pessimistic there; every other arc
-  compared agrees within 1.6 ps (R16).
+- `make model-check` fails on release 1.0: the Liberty model gives `hresp`
+  13.6 ps less hold slack at SS (6.9 ps at FF) than the flat block, over its
+  3 ps tolerance, because the model writer takes two inputs of the gate
+  ahead of `hresp` as switching together (R16). Release 1.1 drives `hresp`
+  from a flop, and the check passes on its views.
+- Two findings of the ECO review are left for a later change: the spare flops
+  have no scan input, and a context released after its guard and armed again
+  can count a compare in flight at ARM towards COUNT (Drywall-DEFRAG design
+  review, E1-R6 and E1-R7).
+- The patch search reuses a routed net wider than 18 inputs on equal inputs
+  and signatures without a proof of its own; sign-off's equivalence check
+  proves the whole ECO netlist (R31).
 - tclk's insertion delay is 343.5 ps against 350 ps. tclk enters on the west
   edge and reaches the core clock mux at the middle of the north edge about
   30 ps after `core_clk` does.
