@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is at SS with 5% OCV and
 the constraints of the func mode, in ps, and "ideal" means ideal clocks before
-the tree. A record of each run that decided something stands beside this table.
+the tree. R20 and later are runs of ECO 1, whose "(flow)" figures are the
+layout tool's after its repair stages. A record of each run that decided something stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +184,114 @@ the tree. A record of each run that decided something stands beside this table.
      - 0
      - 0
      - same layout as R16 (DEF MD5 e20bae193477a96a7dac9216889d6342)
+   * - R20
+     - bdc9a9a, ``make eco`` (first ECO layout)
+     - ECO route and repair
+     - -188.2 (flow)
+     - not read
+     - not read
+     - 0
+     - 0 router markers
+     - 922 patch cells
+   * - R21
+     - 4373dc3, ``make eco``
+     - ECO route and repair
+     - -119.2 (flow)
+     - -18.1 ns (flow)
+     - not read
+     - 0
+     - 0 router markers
+     - 1,433 patch cells, 408 taps
+   * - R22
+     - 4373dc3 with taps by distance, ``make eco``, sign-off run; FAIL
+     - GDS, sign-off
+     - -143.1
+     - -4.83 ns
+     - +17.2
+     - 0
+     - 0
+     - equivalence failed on 33 registers; not kept
+   * - R23
+     - a667b24, ``make eco``
+     - ECO finish, stopped
+     - not judged
+     - not read
+     - not read
+     - 0
+     - 1,442 router markers
+     - 2,067 patch cells, 1,022 taps; not kept
+   * - R24
+     - fd4c94c, ``make eco``
+     - GDS
+     - -117.8 (flow)
+     - -4.0 ns (flow)
+     - +17.5 (flow)
+     - 0
+     - 0 router markers
+     - 695 patch cells, 365 taps
+   * - R25
+     - 8cc2385, ``make eco``
+     - GDS
+     - -107.0 (flow)
+     - -3.6 ns (flow)
+     - +17.5 (flow)
+     - 0
+     - 0 router markers
+     - 307 taps
+   * - R26
+     - 98d589d, ``make eco``
+     - GDS
+     - -53.4 (flow)
+     - -0.8 ns (flow)
+     - +17.5 (flow)
+     - 0
+     - 0 router markers
+     - 713 patch cells, 245 taps
+   * - R27
+     - fcdacd3, ``make eco``
+     - GDS
+     - -97.2 (flow)
+     - -0.9 ns (flow)
+     - +17.5 (flow)
+     - 0
+     - 0 router markers
+     - not kept
+   * - R28
+     - b32e13f, ``make eco``
+     - GDS
+     - -55.0 (flow)
+     - -0.7 ns (flow)
+     - +17.5 (flow)
+     - 0
+     - 0 router markers
+     - 540 taps
+   * - R29
+     - 26bdc15, ``make eco``, sign-off run; FAIL
+     - GDS, sign-off
+     - -31.1
+     - -0.23 ns
+     - +17.2
+     - 0
+     - 0
+     - 12 endpoints on the read data
+   * - R30
+     - 2370b16, ``make eco``, sign-off run; FAIL on slew
+     - GDS, sign-off
+     - +20.8
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 1,370 cells added
+   * - R31
+     - d17ebdf, ``make eco``, ``signoff run --record``, own checks; SIGNOFF PASS
+     - GDS, views, sign-off, own checks
+     - +22.6
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 48,356 placed cells; 1,492 added, 372 removed; hold buffers 3.35%
 
 Records
 -------
@@ -202,3 +311,5 @@ Records
 - R17 (``r17_closure.rst``) covers the closed block rebuilt from a clean
   checkout.
 - R18 and R19 (``r18_r19_release.rst``) cover release 1.0.
+- R20 to R32 (``r20_r32_eco1.rst``) cover ECO 1 on release 1.0's routed
+  database, its closure by class and the sign-off of release 1.1.

@@ -1,4 +1,4 @@
-R20 to R31: ECO 1 on the routed database of release 1.0
+R20 to R32: ECO 1 on the routed database of release 1.0
 =======================================================
 
 ECO 1 adds the VERIFY register, takes ``hresp`` from a flop of its own and
@@ -84,9 +84,14 @@ Closure by class
      - 713, 480
      - -41.4 (sign-off -31.1)
    * - R30
-     - VERIFY read past the read register; sign-off run with ``--record``
+     - VERIFY read past the read register; sign-off run
      - 761, 523
-     - +6.8 (sign-off see below)
+     - +6.8 (sign-off +20.8)
+   * - R31
+     - slew and load of the new nets repaired with a 10% margin; sign-off
+       run with ``--record``
+     - 761, 523
+     - +6.9 (sign-off +22.6)
 
 Setup was missed in three classes, each fixed at its cause:
 
@@ -110,3 +115,66 @@ R23's patch of 2,067 cells and 1,022 taps crowded the control channel: the
 router ended its stages with over a thousand violations, and extraction
 stopped on 454 layout faults. The read-data net of release 1.0, kept in the
 patched copy, and the cut proofs took the patch to 695 cells (R24).
+
+R30 left one sign-off failure: the slew at two inputs of one new gate was
+323.8 ps against 320 ps, since sign-off's extraction read a little more load
+than the layout tool's. The repair of the new nets now keeps a 10% margin on
+slew and load (R31).
+
+Sign-off of release 1.1
+-----------------------
+
+R31 ran ``signoff run signoff/defrag_eco1.toml --record`` on the layout built
+from commit d17ebdf. It ended SIGNOFF PASS, and its figures are the ECO's rows
+of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        19 of 19 items passed
+   figures: ... setup_slack_ns=0.022591 hold_slack_ns=0.017216 ...
+   SIGNOFF PASS defrag_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen table's figures were 1,492 cells added (761 of the patch, 523
+taps, 168 spare cells and 40 from repair), 372 removed and 3,635 nets routed
+again, each within the goals derived in the configuration. No old cell
+moved. The 16 COUNT flops, 16 stage flops and the read flag joined
+``core_clk`` chains behind their nearest register of the same clock, and the
+``hresp`` flop joined the ``hclk`` chain, which now holds 129 flops; the
+``core_clk`` chains hold 532 to 537.
+
+The own checks were run on the R31 layout with ``make eco-own-checks``'s
+targets one by one: the scan shift simulation through all 16 chains of the
+ECO netlist, the four-state check on the patched RTL, the targets in both
+passes, the pin check (all 1,320 pins and the outline agree with release
+1.0's abstract table), the plain constraints and the timing model, with
+each case failing on its bad input. ``make model-check`` passes, ``hresp``
+included, where release 1.0 failed by 13.6 ps. Two own checks were changed
+on the way, and their cases still fail as they should:
+
+- The target script took the 24 spare flops, whose clock pins are tied low,
+  as stray sinks and failed insertion delay on every clock. A clock pin tied
+  by a tie cell is now reported apart.
+- The plain-constraint check held each output group to 1 ps both ways while
+  it let each output port come out tighter. In ``shift`` mode at SS the
+  ``hrdata`` setup group came out 5.8 ps tighter in the plain constraints, on
+  the safe side, and the group rule now matches the port rule.
+- The strict limits of the target case allowed 0.1 ps on the schedule, and
+  the pointer group of the ECO layout came within that, so the case passed
+  one target. Its tolerance is now 1 fs.
+
+tclk's insertion delay went from 343.5 ps (R16) to 344.1 ps: the new sinks
+hang on existing leaves, and the tree was not changed.
+
+Not done
+--------
+
+- The spare flops are plain flops with no scan input (review E1-R6).
+- A context armed again after a release can count a compare in flight at ARM
+  (review E1-R7), as release 1.0 could. It is left for a later change.
+- Nets wider than 18 inputs are reused on equal inputs and signatures, with
+  sign-off's equivalence check as their proof.
