@@ -281,8 +281,11 @@ ECO 1 adds the VERIFY register, moves ``hresp`` onto a flop of its own and
 adds spare-cell groups. It is made on the routed database of release 1.0, so
 the outline, pins, pin order, placement of every kept cell and the clock
 trees are those above, and the views of ``make eco-views`` are written into
-``build/eco1/pnr/views`` by the same scripts. Release 1.1 is not signed off
-yet (see the README), so its views are for trial integration only.
+``build/eco1/pnr/views`` by the same scripts. Release 1.1 was signed off in
+run R31 (SIGNOFF PASS of its own configuration). The clock figures above move
+by less than 1 ps: mean arrivals at SS are 275.5 ps on ``core_clk``, 130.5 ps
+on ``hclk`` and 293.0 ps on ``tclk``, and ``tclk``'s latest arrival is 344.1 ps
+against 343.5 ps.
 
 Register map. VERIFY at 0x020 holds COUNT [15:0], reset 4, in MATCHED's unit
 (Drywall-DEFRAG interface, section Registers). Software written for release
@@ -292,8 +295,9 @@ Register map. VERIFY at 0x020 holds COUNT [15:0], reset 4, in MATCHED's unit
 and hold buffers of release 1.0, with the same cycle behaviour at the port.
 Its arc in the timing model is a clock-to-output arc from ``hclk`` alone, so
 the pessimism of release 1.0's model on ``hresp`` (two decode inputs taken as
-switching together) is gone. ``make model-check`` on the ECO's views gives the
-figures of run R31.
+switching together) is gone. ``make model-check`` on the ECO's views passes in
+every mode and corner, with ``hresp`` hold within 0.08 ps of the flat block at
+SS (run R31).
 
 Spare cells. Twelve groups stand among the control logic: six in the move
 controller, two by the read pointer, two in the register port at the west

@@ -89,7 +89,7 @@ order, outline and the clock tree to release 1.0's routed DEF, but for the
 generated `signoff/defrag_eco1_swept.toml`. `make model-check` passes on the
 ECO's views, `hresp` included (0.08 ps), and the other own checks pass as on
 release 1.0. How the ECO closed, class by class, is in
-[runs/r20_r31_eco1.rst](runs/r20_r31_eco1.rst).
+[runs/r20_r32_eco1.rst](runs/r20_r32_eco1.rst).
 
 ## What is closed and what is open
 
