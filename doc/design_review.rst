@@ -201,8 +201,10 @@ table, and bench runs are those of the patched testbench.
        reset or TABLE[1] load") on random signatures alone, and a write to
        0x604 came up about once in 4,096 patterns.
      - serious
-     - A net is reused only when it has the same inputs and the same value
-       under every assignment of them (14 inputs at most).
+     - A net is reused only when it is proven equal under every assignment
+       of its inputs, a cut of at most 18 inputs at a time, or, when wider,
+       has the same inputs and signatures, and sign-off's equivalence check
+       then proves the whole netlist.
      - ECO sign-off, equiv (run R31)
    * - E1-R2
      - VERIFY read back 0xFFD6 for 0xFFFF in the ECO netlist, since three
@@ -215,9 +217,10 @@ table, and bench runs are those of the patched testbench.
        state registers. The COUNT flops stood beside their write data, 90 um
        from the contexts, and the compare was a ripple of eight gates.
      - serious
-     - Synthesis of the patched copy against a core clock 150 ps shorter,
-       COUNT flops pulled towards their loads, and old nets tapped by a
-       buffer beside far new loads. Not closed, see the runs record.
+     - COUNT reaches the contexts through the one register stage that the
+       plan allows, placed among them, the patched copy is synthesized
+       against a core clock 150 ps shorter, and an old gate that gains new
+       loads drives them through a buffer. Setup +22.6 ps at sign-off.
      - ECO sign-off, slack
    * - E1-R4
      - ``haddr[7:4]`` drove new logic with no port buffer between.
