@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Functional patch between a routed netlist and the resynthesized netlist of the changed RTL."""
 
 import argparse
 import fnmatch
@@ -660,7 +659,7 @@ def write_tcl(patch, handle):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description='Functional patch between a routed netlist and the resynthesized netlist of the changed RTL.')
     parser.add_argument('--base', required=True, help='netlist of the routed database')
     parser.add_argument('--patched', required=True, help='netlist synthesized from the changed RTL')
     parser.add_argument('--lib', action='append', required=True)
