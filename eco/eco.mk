@@ -69,7 +69,7 @@ eco-own-checks: $(ECO_DESIGN)
 	  TARGETS_SIGNOFF=$(BUILD)/signoff/defrag_eco1
 	$(MAKE) --no-print-directory check-pins check-pins-case check-pins-doc views-check views-check-case \
 	  model-check model-check-case $(ECO_CHECKS) $(ECO_OLD)
-	$(MAKE) --no-print-directory check-eco-swept-list
+	$(MAKE) --no-print-directory check-eco-swept-list check-eco-swept-list-case
 
 # FROZEN EXCEPTIONS
 # The sign-off list of swept cells is generated from the sweep report and committed, and the own checks
@@ -78,7 +78,7 @@ ECO_SWEPT_LIST := signoff/defrag_eco1_swept.toml
 ECO_SWEPT = python3 flow/eco/swept_list.py --swept $(ECO_DIR)/pnr/reports/eco_swept.tsv \
   --patch $(ECO_DIR)/pnr/patch.json --pattern 'spare_*_flop_*'
 
-.PHONY: eco-swept-list check-eco-swept-list
+.PHONY: eco-swept-list check-eco-swept-list check-eco-swept-list-case
 eco-swept-list:
 	$(ECO_SWEPT) --output $(ECO_SWEPT_LIST)
 
@@ -87,3 +87,12 @@ check-eco-swept-list:
 	$(ECO_SWEPT) --output $(ECO_DIR)/checks/swept.toml
 	@diff -q $(ECO_SWEPT_LIST) $(ECO_DIR)/checks/swept.toml || { echo "$(ECO_SWEPT_LIST) is not the list of the last ECO build, run make eco-swept-list"; exit 1; }
 	@echo "$(ECO_SWEPT_LIST) is up to date with the ECO build"
+
+# A copy of the list that lacks one swept cell must be refused.
+check-eco-swept-list-case:
+	@mkdir -p $(ECO_DIR)/checks
+	sed '0,/^  "_/{/^  "_/d}' $(ECO_SWEPT_LIST) > $(ECO_DIR)/checks/swept-case.toml
+	@test $$(($$(wc -l < $(ECO_SWEPT_LIST)) - $$(wc -l < $(ECO_DIR)/checks/swept-case.toml))) -eq 1
+	@if $(MAKE) --no-print-directory check-eco-swept-list ECO_SWEPT_LIST=$(ECO_DIR)/checks/swept-case.toml > $(ECO_DIR)/checks/swept-case.log 2>&1; then \
+	    echo "check-eco-swept-list passed a list without a swept cell"; exit 1; fi
+	@echo "check-eco-swept-list refused the list without a swept cell, as it should"

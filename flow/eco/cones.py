@@ -257,7 +257,7 @@ class Evaluator:
             _, register, pin = key.split(':', 2)
             name, _ = self.driver[net]
             cell = self.cells[self.instances[name]['master']]
-            state = self.source('state:' + register) if self.mask.bit_length() == WORDS else self.source(key)
+            state = self.source('state:' + register)
             variables = {cell['ff']['state']: state, cell['ff']['inverse']: state ^ self.mask}
             return self.apply(cell['pins'][pin]['function'], variables)
         return self.source(key)
@@ -305,26 +305,6 @@ class Evaluator:
             stack.extend(input_net for input_pin, input_net in instance['pins'].items()
                          if self.is_input(instance, input_pin))
         return frozenset(keys)
-
-    def truth_table(self, net, order):
-        """A net's value over every assignment of the boundary keys in order."""
-        width = 1 << len(order)
-        columns = {}
-        for index, key in enumerate(order):
-            block = 1 << index
-            pattern = 0
-            for start in range(block, width, 2 * block):
-                pattern |= ((1 << block) - 1) << start
-            columns[key] = pattern
-        full = (1 << width) - 1
-        saved = (self.values, self.mask, self.source)
-        self.values = {}
-        self.mask = full
-        self.source = lambda key: (full if self.held[key] else 0) if key in self.held else columns[key]
-        try:
-            return self.value(net)
-        finally:
-            self.values, self.mask, self.source = saved
 
     def unbuffered(self, net):
         """The net ahead of any chain of buffers that drives a net."""
@@ -382,8 +362,6 @@ class Evaluator:
         self.values = {cut_net: columns[label] for cut_net, label in found.items()}
         self.mask = full
         try:
-            for held_key, level in self.held.items():
-                pass
             return self.value(net)
         finally:
             self.values, self.mask = saved
