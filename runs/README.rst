@@ -292,6 +292,16 @@ layout tool's after its repair stages. A record of each run that decided somethi
      - 0
      - 0
      - 48,356 placed cells; 1,492 added, 372 removed; hold buffers 3.35%
+   * - R32
+     - b38b085, ``make signoff`` in a clean clone; SIGNOFF PASS for both
+     - GDS, views, sign-off and own checks of release 1.0 and ECO 1
+     - +22.6
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - release 1.0 as R16 (DEF MD5 e20bae19...), ECO 1 as R31 (DEF MD5
+       31fa194b987f5e14227581ec568876b7); 54 minutes
 
 Records
 -------

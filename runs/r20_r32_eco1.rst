@@ -170,6 +170,32 @@ on the way, and their cases still fail as they should:
 tclk's insertion delay went from 343.5 ps (R16) to 344.1 ps: the new sinks
 hang on existing leaves, and the tree was not changed.
 
+Clean rebuild
+-------------
+
+R32 ran ``make signoff THREADS=8`` in a fresh clone of commit b38b085, with an
+empty ``build/`` and an empty home folder. It rebuilt release 1.0 with R16's
+routed DEF (MD5 e20bae193477a96a7dac9216889d6342), signed it off and ran its
+own checks, then built ECO 1 on that database, with the same routed DEF as R31
+(MD5 31fa194b987f5e14227581ec568876b7), signed it off and ran the own checks
+on it. It ended with exit status 0 after 54 minutes.
+
+.. code-block:: text
+
+   e20bae193477a96a7dac9216889d6342  build/pnr/final/defrag.def
+   SIGNOFF PASS defrag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS defrag_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   LEF and DEF agree on all 1320 pins and on the outline
+   MODEL CHECK PASS func SS
+   MODEL CHECK PASS func FF
+   MODEL CHECK PASS shift SS
+   MODEL CHECK PASS shift FF
+   signoff/defrag_eco1_swept.toml is up to date with the ECO build
+   exit 0 after 3240 s
+
+The case of the generated frozen list, which refuses a list without one swept
+cell, came after b38b085 and was run in the working tree on R31's layout.
+
 Not done
 --------
 

@@ -27,8 +27,12 @@ that makes the number of matches before a switch programmable, `hresp` from a
 flop of its own, and twelve spare-cell groups. The RTL and testbench of
 release 1.0 stay as they are, and the change is a patch in `eco/` that make
 applies to a copy. `signoff run signoff/defrag_eco1.toml --record` on the ECO
-layout of commit ed81f9c ended SIGNOFF PASS with 29 checks (run R31), and the
-own checks passed on it. See [Release 1.1](#release-11-eco-1) below.
+layout of commit d17ebdf ended SIGNOFF PASS with 29 checks (run R31), and
+`make signoff` from a clean checkout of b38b085 with an empty home folder
+rebuilt release 1.0 with R16's routed DEF, built the ECO with R31's routed
+DEF, ended SIGNOFF PASS for both and passed every own check on both, in 54
+minutes on 8 threads (run R32). Later commits change documents and add one
+check case only. See [Release 1.1](#release-11-eco-1) below.
 
 ## Targets and results
 
