@@ -173,7 +173,8 @@ prints its routed DEF checksum, runs its whole sign-off and the project's own
 checks (scan shift simulation, four-state reset check, target measurements,
 pin, constraint and model checks), then builds ECO 1 on that database, signs
 it off and runs the same own checks on it, with `make model-check` and the
-check of the generated frozen list. Targets of their own: `make synth`, `make
+check of the generated frozen list. The whole run took 54 minutes on 8
+threads from a clean checkout (R32), and `make ci` about 8 minutes. Targets of their own: `make synth`, `make
 place`, `make final`, `make views`, `make eco`, `make eco-views`, `make
 eco-own-checks`, `make scan-sim`, `make xcheck`, `make targets`, `make
 check-pins`, `make views-check`, `make model-check`, `make
