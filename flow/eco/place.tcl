@@ -102,8 +102,9 @@ for {set round 0} {$round < $spread_rounds} {incr round} {
 
 # TAPS
 # An old gate that gains new loads, and keeps old ones, drives the new loads through a buffer of its
-# own, placed beside the gate, so the old paths through it see one small load more and nothing else. A register or port buffer, which
-# drives strongly, does so only where the new pins lie far away or are many, with the buffer beside them.
+# own, placed beside the gate, so the old paths through it see one small load more and nothing else.
+# A register or buffer, which drives strongly, does so only where the new pins lie far away or are
+# many, with the tap beside them.
 set tap_reach [dbu 12.0]
 set tap_loads 3
 set tap_cell BUFx2_ASAP7_75t_R
