@@ -32,7 +32,8 @@ layout of commit d17ebdf ended SIGNOFF PASS with 29 checks (run R31), and
 rebuilt release 1.0 with R16's routed DEF, built the ECO with R31's routed
 DEF, ended SIGNOFF PASS for both and passed every own check on both, in 54
 minutes on 8 threads (run R32). Later commits change documents, script
-comments and one check case only. See [Release 1.1](#release-11-eco-1) below.
+comments, unused code of the patch search (its patch was checked to be the
+same) and one check case only. See [Release 1.1](#release-11-eco-1) below.
 
 ## Targets and results
 
