@@ -348,8 +348,59 @@ From 128 advances after the move aligned, every read of a logical slot with
 128-bit block of the active lane with that of the standby lane, in the same
 row. ``fab_valid`` is not required. A difference adds one to MISMATCHES and
 clears MATCHED. An equal overhead block adds one to MATCHED. Both counters
-saturate at 65,535 and clear on ARM. In VERIFIED, a mismatch returns the move
-to ALIGNED.
+saturate at 65,535. In VERIFIED, a mismatch returns the move to ALIGNED. That
+mismatch clears MATCHED only, and MISMATCHES counts on.
+
+Both counters clear on ARM. MATCHED then holds at 0 while the move is ARMED or
+BRIDGED: a compare that reaches the counters in a core cycle in which the
+context's state is ARMED or BRIDGED adds nothing to it. This covers the
+compares of reads made before the ARM while the guard of the move's previous
+life was still open, which reach the counters up to three cycles after the
+ARM. MATCHED is therefore 0 from the cycle after the ARM is carried out up to
+and including the first cycle in ALIGNED, and a move verifies only on
+compares of its own copies. Release 1.1 added such late compares to MATCHED
+after the clear, so a move armed again could verify in its first cycle in
+ALIGNED on copies that had never been compared.
+
+MISMATCHES is not held. A late compare of a read made in the three cycles
+before the ARM can still add to it after the clear, as in release 1.1, so
+MISMATCHES may read up to the number of such differing reads in ARMED and
+BRIDGED, while MATCHED reads 0. Such a compare decides no state, because it
+lands while the move is ARMED, where a mismatch changes nothing, and the
+earliest alignment comes two cycles after the last of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - State
+     - MATCHED
+     - MISMATCHES
+   * - IDLE
+     - 0 after reset. After RELEASE it keeps its value and goes on counting
+       as below.
+     - As MATCHED.
+   * - ARMED, BRIDGED
+     - 0.
+     - Late compares of reads made before the ARM only.
+   * - ALIGNED
+     - 0 in the first cycle. From then on it counts the compares from 128
+       advances after alignment.
+     - As in BRIDGED up to the guard, then counts.
+   * - VERIFIED, SWITCHED
+     - Counts every compare.
+     - Counts every compare.
+   * - FAILED
+     - Counts on only if the guard had opened before the move failed.
+     - As MATCHED.
+
+RELEASE does not close the guard, and the guard keeps its count in FAILED and
+IDLE, so a guard that had not opened stays closed until the next alignment.
+Compares of slots that the table still gives to the move therefore go on
+counting in FAILED and IDLE until the next ARM, as in release 1.1. That covers
+slots still owned in FAILED and entries that the host writes with
+``OWNED = 1`` and ``OWNER = m`` after RELEASE. VERIFY.COUNT, the guard, the
+states, events and results are as in release 1.1.
 
 A move in ALIGNED verifies in the first core cycle in which MATCHED is at
 least ``VERIFY.COUNT`` and no mismatch has been counted in that cycle. Because
@@ -381,6 +432,13 @@ register and used four.
 A read of an overhead block with MFN equal to the switch multiframe on such a
 slot decides the switch: SWITCHED in VERIFIED, FAILED with result 2 in
 BRIDGED or ALIGNED. The MFN is taken from the active lane's block.
+
+The switch multiframe is loaded in the cycle in which the bridge is seen and
+reads 0 from ARM until then. A read in that cycle of an owned overhead block
+with MFN 0 is compared with that 0 and sends the move to FAILED with result 2
+in its first cycle in BRIDGED. This is a fault of releases 1.0 to 1.2, and it
+is listed for a later change. A move that fails so can be released and armed
+again.
 
 After a switch the table is left as it is when the move is released, so the
 client stays on its new lanes with the same logical slots and tags. RELEASE
@@ -532,7 +590,8 @@ Core registers
    * - 0xC08 + 16 m
      - CTX_COUNT[m]
      - RO
-     - [15:0] MATCHED. [31:16] MISMATCHES.
+     - [15:0] MATCHED. [31:16] MISMATCHES. MATCHED reads 0 in ARMED and
+       BRIDGED from release 1.2 (Compare).
 
 Map contents have no reset value. After power-up the host writes all 40
 words of both maps before it assigns any slot.
@@ -553,6 +612,8 @@ When requests meet
   taken in either order. A move whose MATCHED reaches a lowered COUNT while a
   mismatch is compared can therefore verify and return to ALIGNED, or stay in
   ALIGNED.
+- An ARM and a compare of the same move in one cycle: the ARM clears both
+  counters and the compare adds nothing to either.
 - Two core accesses never overlap. The next one starts when the handshake has
   returned to idle.
 
