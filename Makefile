@@ -14,12 +14,13 @@ include $(wildcard flow/*.mk)
 # Bench and flow side by side
 SIGNOFF_CONFIG := signoff/defrag.toml
 ECO_SIGNOFF_CONFIG := signoff/defrag_eco1.toml
+ECO2_SIGNOFF_CONFIG := signoff/defrag_eco2.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco-function ci-flow
+.PHONY: ci ci-function ci-eco-function ci-eco2-function ci-flow
 
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function ci-eco-function ci-flow
+	$(MAKE) --no-print-directory -j4 ci-function ci-eco-function ci-eco2-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function -j 4
@@ -27,6 +28,10 @@ ci-function:
 # The patched copy of ECO 1 is judged beside release 1.0.
 ci-eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco-function -j 4
+
+# The patched copy of ECO 2 is judged beside releases 1.0 and 1.1.
+ci-eco2-function: $(ECO2_DESIGN)
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco2-function -j 4
 
 ci-flow:
 	$(MAKE) --no-print-directory place-gpl THREADS=$(THREADS)
@@ -43,8 +48,13 @@ signoff:
 	$(MAKE) --no-print-directory signoff-run
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory eco-views THREADS=$(THREADS)
+	@md5sum $(ECO_DIR)/pnr/final/defrag.def
 	$(MAKE) --no-print-directory eco-signoff-run
 	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory eco2-views THREADS=$(THREADS)
+	@md5sum $(ECO2_DIR)/pnr/final/defrag.def
+	$(MAKE) --no-print-directory eco2-signoff-run
+	$(MAKE) --no-print-directory eco2-own-checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

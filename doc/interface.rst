@@ -366,8 +366,9 @@ MISMATCHES is not held. A late compare of a read made in the three cycles
 before the ARM can still add to it after the clear, as in release 1.1, so
 MISMATCHES may read up to the number of such differing reads in ARMED and
 BRIDGED, while MATCHED reads 0. Such a compare decides no state, because it
-lands while the move is ARMED, where a mismatch changes nothing, and the
-earliest alignment comes two cycles after the last of them.
+lands while the move is ARMED or in its first cycle in BRIDGED, where a
+mismatch changes nothing, and the earliest alignment comes two cycles after
+the last of them.
 
 .. list-table::
    :header-rows: 1
@@ -434,9 +435,10 @@ slot decides the switch: SWITCHED in VERIFIED, FAILED with result 2 in
 BRIDGED or ALIGNED. The MFN is taken from the active lane's block.
 
 The switch multiframe is loaded in the cycle in which the bridge is seen and
-reads 0 from ARM until then. A read in that cycle of an owned overhead block
-with MFN 0 is compared with that 0 and sends the move to FAILED with result 2
-in its first cycle in BRIDGED. This is a fault of releases 1.0 to 1.2, and it
+reads 0 from ARM until then. A compare that reaches the move in that cycle,
+of a read made three cycles earlier and possibly before the ARM, of an owned
+overhead block with MFN 0 is taken against that 0 and sends the move to
+FAILED with result 2 in its first cycle in BRIDGED. This is a fault of releases 1.0 to 1.2, and it
 is listed for a later change. A move that fails so can be released and armed
 again.
 
