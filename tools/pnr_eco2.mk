@@ -1,0 +1,96 @@
+# ECO 2: METAL-ONLY STAGES ON THE ROUTED DATABASE OF RELEASE 1.1
+# The rewiring is found between release 1.1's routed netlist and the synthesized patched copy, and each
+# stage then edits the database of the stage before it. Release 1.1's database is only read.
+
+ECO2_PNR := $(ECO2_DIR)/pnr
+ECO2_FINAL := $(ECO2_PNR)/final
+ECO2_START := $(ECO_FINAL)/defrag.odb
+ECO2_REWIRE := $(ECO2_PNR)/rewire.json
+ECO2_PATCH_TCL := $(ECO2_PNR)/rewire.tcl
+ECO2_GROUPS := $(ECO2_PNR)/rewire_groups.tsv
+ECO2_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(ECO2_PNR) SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) \
+  ECO2_START=$(ECO2_START) ECO2_PATCH=$(ECO2_PATCH_TCL) ECO2_GROUPS=$(ECO2_GROUPS)
+ECO2_COMMON = $(PNR_COMMON) $(PNR_TIMED)
+
+.PHONY: eco2 eco2-force eco2-slack
+
+# $(1) stage, $(2) script, $(3) inputs besides the script, $(4) what the stage writes, $(5) settings
+define eco2_stage
+$(ECO2_PNR)/stamps/$(1).md5: $(3) eco2-force
+	@mkdir -p $$(@D)
+	@{ md5sum $(2) $(ECO2_COMMON) $(3); echo "$(5)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(4): $(ECO2_PNR)/stamps/$(1).md5
+	@mkdir -p $(ECO2_PNR)/logs
+	@rm -f $(4)
+	set -o pipefail; $$(ECO2_ENV) $(5) $(PNR_TOOL) $(2) 2>&1 | tee $(ECO2_PNR)/logs/$(1).log
+endef
+
+# REWIRING
+# The change is traced from the netlists first. Release 1.1's slack through each signal that could take
+# the hold then chooses the signal, and only after that are the spare cells chosen.
+ECO2_CANDIDATES := $(ECO2_PNR)/rewire_candidates.tsv
+ECO2_METAL = python3 flow/eco2/metal.py --base $(ECO_FINAL)/defrag.v --patched $(ECO2_SYNTH_NETLIST) \
+  --def $(ECO_FINAL)/defrag.def --spares $(ECO_PNR)/reports/eco_spares.tsv $(addprefix --lib ,$(ECO_CONE_LIBS)) \
+  --hold scan_en=0 --hold test_mode=0 --ignore-register 'spare_.*' --group 'u_move_ctrl\.g_context\[(\d+)\]' \
+  --state 'u_move_ctrl.g_context[{}].state_q'
+
+$(ECO2_CANDIDATES): $(ECO_FINAL)/defrag.v $(ECO_FINAL)/defrag.def $(ECO2_SYNTH_NETLIST) flow/eco2/metal.py flow/eco/cones.py
+	@mkdir -p $(@D)
+	set -o pipefail; $(ECO2_METAL) --groups-output $@ | tee $(ECO2_PNR)/candidates.txt
+
+$(ECO2_PATCH_TCL): $(ECO2_CANDIDATES) $(ECO2_PNR)/reports/eco2_before_SS.tsv
+	set -o pipefail; $(ECO2_METAL) --slack $(ECO2_PNR)/reports/eco2_before_SS.tsv --output $(ECO2_REWIRE) \
+	  --tcl-output $@ --groups-output $(ECO2_GROUPS) | tee $(ECO2_PNR)/rewire.txt
+
+$(ECO2_REWIRE) $(ECO2_GROUPS): $(ECO2_PATCH_TCL)
+	@test -s $@
+
+ifndef ECO_SYNTHESIS
+$(ECO2_SYNTH_NETLIST): $(ECO2_DESIGN) tools/synth.tcl flow/eco/synthesis.sdc
+	$(MAKE) --no-print-directory eco2-synth
+endif
+
+# SLACK OF RELEASE 1.1 ON THE CHANGED PATHS
+$(eval $(call eco2_stage,30_eco2_before_SS,flow/eco2/slack.tcl,$(ECO2_CANDIDATES) $(ECO2_START),$(ECO2_PNR)/reports/eco2_before_SS.tsv,\
+  ECO2_CORNER=SS ECO2_DB=$(ECO2_START) ECO2_GROUPS=$(ECO2_CANDIDATES) ECO2_REPORT=eco2_before))
+$(eval $(call eco2_stage,30_eco2_before_FF,flow/eco2/slack.tcl,$(ECO2_CANDIDATES) $(ECO2_START),$(ECO2_PNR)/reports/eco2_before_FF.tsv,\
+  ECO2_CORNER=FF ECO2_DB=$(ECO2_START) ECO2_GROUPS=$(ECO2_CANDIDATES) ECO2_REPORT=eco2_before))
+
+# STAGES
+$(eval $(call eco2_stage,31_eco2_rewire,flow/eco2/rewire.tcl,$(ECO2_PATCH_TCL) $(ECO2_START),$(ECO2_PNR)/31_eco2_rewire.odb))
+$(eval $(call eco2_stage,32_eco2_route,flow/eco2/route.tcl,$(ECO2_PNR)/31_eco2_rewire.odb,$(ECO2_PNR)/32_eco2_route.odb,\
+  ECO2_INPUT=31_eco2_rewire ECO2_OUTPUT=32_eco2_route))
+$(eval $(call eco2_stage,33_eco2_repair_SS,flow/eco2/repair.tcl,$(ECO2_PNR)/32_eco2_route.odb $(ECO2_GROUPS),$(ECO2_PNR)/33_eco2_repair_SS.odb,\
+  ECO2_CORNER=SS ECO2_INPUT=32_eco2_route ECO2_OUTPUT=33_eco2_repair_SS))
+$(eval $(call eco2_stage,33_eco2_repair_FF,flow/eco2/repair.tcl,$(ECO2_PNR)/33_eco2_repair_SS.odb $(ECO2_GROUPS),$(ECO2_PNR)/33_eco2_repair_FF.odb,\
+  ECO2_CORNER=FF ECO2_INPUT=33_eco2_repair_SS ECO2_OUTPUT=33_eco2_repair_FF))
+$(eval $(call eco2_stage,34_eco2_finish,flow/eco2/finish.tcl,$(ECO2_PNR)/33_eco2_repair_FF.odb,$(ECO2_FINAL)/defrag.odb,\
+  ECO2_INPUT=33_eco2_repair_FF))
+
+$(ECO2_FINAL)/defrag.def $(ECO2_FINAL)/defrag.v $(ECO2_FINAL)/defrag.spef: $(ECO2_FINAL)/defrag.odb
+	@test -s $@
+
+# SLACK OF RELEASE 1.2 ON THE SAME PATHS
+$(eval $(call eco2_stage,35_eco2_after_SS,flow/eco2/slack.tcl,$(ECO2_GROUPS) $(ECO2_FINAL)/defrag.odb,$(ECO2_PNR)/reports/eco2_after_SS.tsv,\
+  ECO2_CORNER=SS ECO2_DB=$(ECO2_FINAL)/defrag.odb ECO2_REPORT=eco2_after))
+$(eval $(call eco2_stage,35_eco2_after_FF,flow/eco2/slack.tcl,$(ECO2_GROUPS) $(ECO2_FINAL)/defrag.odb,$(ECO2_PNR)/reports/eco2_after_FF.tsv,\
+  ECO2_CORNER=FF ECO2_DB=$(ECO2_FINAL)/defrag.odb ECO2_REPORT=eco2_after))
+
+eco2-slack: $(addprefix $(ECO2_PNR)/reports/eco2_,before_SS.tsv before_FF.tsv after_SS.tsv after_FF.tsv)
+
+$(ECO2_FINAL)/defrag.gds: $(ECO2_FINAL)/defrag.def flow/gds.py
+	@rm -f $@
+	set -o pipefail; $(PNR_PYTHON) flow/gds.py --tech $(PNR_PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(PNR_LEFS)) \
+	    $(addprefix --cells ,$(PNR_CELL_GDS)) --allow-empty 'fake.*' --top defrag --def $< --output $@ 2>&1 | tee $(ECO2_PNR)/logs/gds.log
+	@test -s $@
+
+$(ECO2_PNR)/defrag_routed.png: $(ECO2_FINAL)/defrag.def flow/routed_picture.tcl flow/settings.tcl
+	set -o pipefail; FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    openroad -threads $(THREADS) -no_splash -exit flow/routed_picture.tcl 2>&1 | tee $(ECO2_PNR)/logs/routed_picture.log
+	@test -s $@
+
+eco2: $(ECO2_FINAL)/defrag.def $(ECO2_FINAL)/defrag.v $(ECO2_FINAL)/defrag.gds $(ECO2_PNR)/defrag_routed.png eco2-slack
+
+eco2-force:
