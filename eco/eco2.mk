@@ -65,16 +65,26 @@ eco2-own-checks: $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory check-pins check-pins-case check-pins-doc views-check views-check-case \
 	  model-check model-check-case $(ECO2_CHECKS) $(ECO2_OLD)
 
-# RELEASE 1.2 BENCH ON RELEASE 1.1
-# The bench of release 1.2 is run on release 1.1's RTL, to show that its new cases find the fault. The
-# run is expected to fail on the rearm cases, and its log is the record.
-ECO2_OLD_RTL_DIR := $(ECO2_DIR)/bench-on-1.1
-.PHONY: eco2-bench-on-1.1
-eco2-bench-on-1.1: $(ECO2_DESIGN)
-	rm -rf $(ECO2_OLD_RTL_DIR)
-	mkdir -p $(ECO2_OLD_RTL_DIR)
-	cp -r $(ECO_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/design.json $(ECO2_OLD_RTL_DIR)/
-	sed -e 's#"\(rtl\|tb\)/#"$(ECO2_OLD_RTL_DIR)/\1/#' $(ECO2_OLD_RTL_DIR)/design.json > $(ECO2_OLD_RTL_DIR)/design.bench.json
-	sed -e 's#^design = .*#design = "$(ECO2_OLD_RTL_DIR)/design.bench.json"#' $(ECO2_SIGNOFF_CONFIG) > $(ECO2_OLD_RTL_DIR)/defrag_bench_on_1_1.toml
-	signoff run $(ECO2_OLD_RTL_DIR)/defrag_bench_on_1_1.toml --only bench --out $(BUILD)/signoff/eco2-bench-on-1.1 -j 4 \
-	  | tee $(ECO2_OLD_RTL_DIR)/bench.log
+# RELEASE 1.2 BENCH ON RELEASE 1.1, AND THE PENDING RUNS
+# The bench of release 1.2 runs on release 1.1's RTL to show that its new cases find the fault, and the
+# pending runs (a fault left for a later change) run on both. These runs are expected to fail, so their
+# verdicts are read from the logs and recorded, and the target itself fails only when a run cannot be made.
+ECO2_RECORD_DIR := $(ECO2_DIR)/bench-record
+ECO2_PENDING_RUNS = $(shell sed -e 's/\(.*\)/"\1",/' $(ECO2_SRC)/tb/runs_pending.txt | tr -d '\n' | sed -e 's/,$$//')
+
+.PHONY: eco2-bench-record
+eco2-bench-record: $(ECO2_DESIGN)
+	rm -rf $(ECO2_RECORD_DIR)
+	mkdir -p $(ECO2_RECORD_DIR)/old
+	cp -r $(ECO_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/design.json $(ECO2_RECORD_DIR)/old/
+	sed -e 's#"\(rtl\|tb\)/#"$(ECO2_RECORD_DIR)/old/\1/#' $(ECO2_RECORD_DIR)/old/design.json > $(ECO2_RECORD_DIR)/old.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [$(ECO2_PENDING_RUNS)]; json.dump(d, open(sys.argv[2], "w"), indent=1)' \
+	  $(ECO2_RECORD_DIR)/old.json $(ECO2_RECORD_DIR)/old_pending.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [$(ECO2_PENDING_RUNS)]; json.dump(d, open(sys.argv[2], "w"), indent=1)' \
+	  $(ECO2_DESIGN) $(ECO2_RECORD_DIR)/new_pending.json
+	for run in old old_pending new_pending; do \
+	  sed -e "s#^design = .*#design = \"$(ECO2_RECORD_DIR)/$$run.json\"#" $(ECO2_SIGNOFF_CONFIG) > $(ECO2_RECORD_DIR)/$$run.toml; \
+	  signoff run $(ECO2_RECORD_DIR)/$$run.toml --only bench --out $(BUILD)/signoff/eco2-bench-$$run -j 4 > $(ECO2_RECORD_DIR)/$$run.log 2>&1; \
+	  grep -q '^SIGNOFF' $(ECO2_RECORD_DIR)/$$run.log || { echo "bench run $$run did not end"; tail $(ECO2_RECORD_DIR)/$$run.log; exit 1; }; \
+	  echo "$$run: $$(grep -h '^\(PASS\|FAIL\) *bench' $(ECO2_RECORD_DIR)/$$run.log)"; \
+	done

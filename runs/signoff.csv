@@ -37,3 +37,22 @@ defrag_eco1,setup_slack_ns,0.022591
 defrag_eco1,synth_cells,38948
 defrag_eco1,timed_endpoints,36258
 defrag_eco1,wire_length_um,429050
+defrag_eco2,bench_cycles,6908
+defrag_eco2,bench_egress_gbps,544.1
+defrag_eco2,bench_latency_cycles,71
+defrag_eco2,bench_steady_from_ns,3819
+defrag_eco2,bench_steady_to_ns,6199
+defrag_eco2,cell_area_um2,7066.36
+defrag_eco2,core_area_um2,17031.2
+defrag_eco2,die_area_um2,17964
+defrag_eco2,die_aspect,5
+defrag_eco2,excepted_endpoints,242
+defrag_eco2,exceptions,20
+defrag_eco2,hold_slack_ns,0.017216
+defrag_eco2,max_delays_ns,6.941
+defrag_eco2,period_ns,0.941
+defrag_eco2,power_mw,118.949
+defrag_eco2,setup_slack_ns,0.023105
+defrag_eco2,synth_cells,39338
+defrag_eco2,timed_endpoints,36258
+defrag_eco2,wire_length_um,430345

@@ -237,6 +237,17 @@ def buffer_roots(evaluator):
     return roots
 
 
+def strength(evaluator, net):
+    """Drive strength of a net's driver from its cell name (x1 is 1), or 0 for a port."""
+    driver = evaluator.driver.get(net)
+    if driver is None:
+        return 0.0
+    match = re.search(r'x(p?)(\d+)', evaluator.instances[driver[0]]['master'].split('_')[0])
+    if not match:
+        return 0.0
+    return float('0.' + match.group(2)) if match.group(1) else float(match.group(2))
+
+
 # CELL FUNCTIONS OVER A SMALL DOMAIN
 def truth_columns(count):
     width = 1 << count
@@ -326,11 +337,11 @@ def implementations(evaluator, masters, available, targets, full):
             second = tables_of(extended)
             if not all(targets[role] in second for role in roles):
                 continue
-            helper = min(helper_kinds.items(), key=lambda item: (len(item[1]), item[0]))
-            for kinds in itertools.product(*[sorted(second[targets[role]].items()) for role in roles]):
-                if not any(('cell', 0) in pin_map.values() for _, pin_map in kinds):
-                    continue
-                circuits.append(([helper] + list(kinds), {role: index + 1 for index, role in enumerate(roles)}))
+            for helper in sorted(helper_kinds.items()):
+                for kinds in itertools.product(*[sorted(second[targets[role]].items()) for role in roles]):
+                    if not any(('cell', 0) in pin_map.values() for _, pin_map in kinds):
+                        continue
+                    circuits.append(([helper] + list(kinds), {role: index + 1 for index, role in enumerate(roles)}))
             if helpers is others and len(circuits) > direct_circuits:
                 break
     circuits.sort(key=lambda circuit: len(circuit[0]))
@@ -573,16 +584,7 @@ def main():
                 candidates.extend(net for net in nets if base.driver[net][0] not in cone)
         # Of equal signals the one with the strongest driver is read, since the new gate's wire loads it,
         # and then the earliest, so that the gate adds least to the latest path.
-        def strength(net):
-            driver = base.driver.get(net)
-            if driver is None:
-                return 0.0
-            match = re.search(r'x(p?)(\d+)', base.instances[driver[0]]['master'].split('_')[0])
-            if not match:
-                return 0.0
-            return float('0.' + match.group(2)) if match.group(1) else float(match.group(2))
-
-        for net in sorted(candidates, key=lambda net: (-strength(net), arrivals.get((group, net), float('inf')), distance(net))):
+        for net in sorted(candidates, key=lambda net: (-strength(base, net), arrivals.get((group, net), float('inf')), distance(net))):
             result = small_table(base.value(net))
             if result is None:
                 continue
@@ -638,9 +640,11 @@ def main():
         if not request['circuits']:
             print('group %s: no circuit of one or two spare cells gives the change' % request['group'])
     # Each circuit is timed roughly in each group: its latest input, the wires to the group and back, and
-    # one stage a cell. The context whose best choice is latest chooses first.
+    # one stage a cell. A wire costs more behind a weaker driver, and a driver under x1 may not reach a
+    # group further than weak_reach_um, since its slew would pass the limit.
     wire_ps_per_um = 4.0
     cell_ps = 60.0
+    weak_reach_um = 10.0
 
     def estimate(request, group, cells_used):
         entry = spare_groups[group]
@@ -651,8 +655,11 @@ def main():
                     continue
                 driver = base.driver.get(signal)
                 x, y = places.get(driver[0], (entry['x'], entry['y'])) if driver else (entry['x'], entry['y'])
-                latest = max(latest, arrivals.get((request['group'], signal), 0.0) +
-                             wire_ps_per_um * (abs(x - entry['x']) + abs(y - entry['y'])))
+                reach = abs(x - entry['x']) + abs(y - entry['y'])
+                drive = max(strength(base, signal), 0.33)
+                if drive < 1.0 and reach > weak_reach_um:
+                    return None
+                latest = max(latest, arrivals.get((request['group'], signal), 0.0) + wire_ps_per_um * reach / drive)
         back = abs(entry['x'] - request['x']) + abs(entry['y'] - request['y'])
         return latest + cell_ps * len(cells_used) + wire_ps_per_um * back
 
@@ -676,9 +683,16 @@ def main():
         options[index] = []
         for group in spare_groups:
             for cells_used, role_cell in request['circuits']:
-                if fit(request, group, cells_used) is not None:
-                    options[index].append((estimate(request, group, cells_used), group, cells_used, role_cell))
-        options[index].sort(key=lambda option: option[0])
+                late = estimate(request, group, cells_used)
+                if late is not None and fit(request, group, cells_used) is not None:
+                    options[index].append((late, group, cells_used, role_cell))
+        # One option for each group and set of kinds, the earliest
+        best_options = {}
+        for option in options[index]:
+            key = (option[1], tuple(sorted(kind for kind, _ in option[2])))
+            if key not in best_options or option[0] < best_options[key][0]:
+                best_options[key] = option
+        options[index] = sorted(best_options.values(), key=lambda option: option[0])
     placeable = [index for index in options if options[index]]
 
     def search(bound, order, chosen, budget):
@@ -709,12 +723,17 @@ def main():
     assigned = {}
     bounds = sorted({option[0] for index in placeable for option in options[index]})
     best = None
-    for bound in bounds:
+    low, high = 0, len(bounds) - 1
+    while low <= high:
+        middle = (low + high) // 2
+        bound = bounds[middle]
         order = sorted(placeable, key=lambda index: (sum(1 for option in options[index] if option[0] <= bound), index))
-        result = search(bound, order, {}, [200000])
+        result = search(bound, order, {}, [50000])
         if result is not None:
             best = result
-            break
+            high = middle - 1
+        else:
+            low = middle + 1
     if best is not None:
         for index, (late, group, cells_used, role_cell, picked) in best.items():
             request = requests[index]

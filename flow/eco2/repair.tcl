@@ -35,11 +35,10 @@ dict for {group fields} $groups {
         }
     }
 }
+# Slew, load and fanout are judged on every pin, since a spare's input wire loads an old driver.
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-dict for {group fields} $groups {
-    foreach name [dict get $fields new_nets] {
-        if {[regexp -line "\\m$name\\M" $limits]} { lappend misses "$name slew, load or fanout" }
-    }
+foreach line [split $limits \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> pin slack]} { lappend misses "$pin limit $slack" }
 }
 
 # Old paths through the nets that gained a load are judged by the corner's worst slack.
