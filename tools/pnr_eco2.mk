@@ -80,6 +80,11 @@ $(eval $(call eco2_stage,35_eco2_after_FF,flow/eco2/slack.tcl,$(ECO2_GROUPS) $(E
 
 eco2-slack: $(addprefix $(ECO2_PNR)/reports/eco2_,before_SS.tsv before_FF.tsv after_SS.tsv after_FF.tsv)
 
+# WIRE OF THE CHANGE
+$(ECO2_PNR)/reports/eco2_wires.tsv: $(ECO_FINAL)/defrag.def $(ECO2_FINAL)/defrag.def flow/eco2/wires.py
+	python3 flow/eco2/wires.py --before $(ECO_FINAL)/defrag.def --after $(ECO2_FINAL)/defrag.def \
+	  --nets $(ECO2_PNR)/reports/eco2_nets_rewired.txt --output $@ --layers-output $(ECO2_PNR)/reports/eco2_layers.tsv
+
 $(ECO2_FINAL)/defrag.gds: $(ECO2_FINAL)/defrag.def flow/gds.py
 	@rm -f $@
 	set -o pipefail; $(PNR_PYTHON) flow/gds.py --tech $(PNR_PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(PNR_LEFS)) \
@@ -91,6 +96,23 @@ $(ECO2_PNR)/defrag_routed.png: $(ECO2_FINAL)/defrag.def flow/routed_picture.tcl 
 	    openroad -threads $(THREADS) -no_splash -exit flow/routed_picture.tcl 2>&1 | tee $(ECO2_PNR)/logs/routed_picture.log
 	@test -s $@
 
-eco2: $(ECO2_FINAL)/defrag.def $(ECO2_FINAL)/defrag.v $(ECO2_FINAL)/defrag.gds $(ECO2_PNR)/defrag_routed.png eco2-slack
+eco2: $(ECO2_FINAL)/defrag.def $(ECO2_FINAL)/defrag.v $(ECO2_FINAL)/defrag.gds $(ECO2_PNR)/defrag_routed.png eco2-slack \
+  $(ECO2_PNR)/reports/eco2_wires.tsv
 
 eco2-force:
+
+# PATH THAT LIMITS SETUP
+# Release 1.1's worst setup path at SS, the alignment window check into a context's state, is reported
+# on the routed database of each release.
+ECO2_LIMIT_FROM ?= u_move_ctrl.engine_delta_q[6]$$_DFFE_PP_
+ECO2_LIMIT_TO ?= u_move_ctrl.g_context[0].state_q[2]$$_SDFFE_PP0P_
+.PHONY: eco2-limit-path
+eco2-limit-path: $(PNR_FINAL)/defrag.odb $(ECO_FINAL)/defrag.odb $(ECO2_FINAL)/defrag.odb
+	@mkdir -p $(ECO2_PNR)/reports
+	for release in 1.0:$(PNR_FINAL) 1.1:$(ECO_FINAL) 1.2:$(ECO2_FINAL); do \
+	  FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(ECO2_PNR) SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) PATH_CORNER=SS \
+	  PATH_DB=$${release#*:}/defrag.odb PATH_SPEF=$${release#*:}/defrag.spef PATH_FROM='$(ECO2_LIMIT_FROM)' \
+	  PATH_TO='$(ECO2_LIMIT_TO)' PATH_REPORT=$(ECO2_PNR)/reports/limit_path_$${release%%:*}.rpt \
+	  $(PNR_TOOL) flow/eco2/path.tcl > $(ECO2_PNR)/logs/limit_path_$${release%%:*}.log 2>&1 || exit 1; \
+	  grep -H 'slack' $(ECO2_PNR)/reports/limit_path_$${release%%:*}.rpt; \
+	done
