@@ -245,10 +245,13 @@ table, and bench runs are those of the patched testbench.
        guard, and a compare in flight at ARM lands after MATCHED is cleared,
        so with COUNT at 1 the move verified one cycle after alignment with
        no compare since. Release 1.0 needed four such stale matches.
-     - minor
-     - None in ECO 1. Clearing MATCHED and MISMATCHES at alignment is the
-       proposed fix for a later change.
-     - not covered
+     - serious (first rated minor): a move can verify and switch on copies
+       that were never compared, the failure that the block exists to
+       prevent
+     - Fixed in ECO 2 (release 1.2): MATCHED holds at 0 while the context
+       is ARMED or BRIDGED, taken from the state register. A clear at
+       alignment, first proposed here, would act a cycle late (E2-2).
+     - rearm (fails on release 1.1's RTL, R44; passes on 1.2, R43)
    * - E1-R8
      - A VERIFY write that lowers COUNT and a mismatch compared during the
        access give two outcomes, and the specification did not say the
@@ -261,3 +264,118 @@ table, and bench runs are those of the patched testbench.
      - serious
      - The patched testbench and model are in the patch.
      - ECO sign-off, bench, coverage and mutants (run R31)
+
+Review of ECO 2
+---------------
+
+The plan of ECO 2 (stale compares at re-arm, as a metal-only change) was
+reviewed before any work, with five findings (E2-1 to E2-5). The landed
+specification, the RTL patch and the metal-only stages of run R36 to R38
+were then reviewed by one reviewer who had no part in them, with five
+findings (E2-R1 to E2-R5). E2-S1 is the shortfall of the spare plan that the
+ECO runs showed. Runs R33 to R46 are in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2-1
+     - A clear on entering ALIGNED also fires on the return from VERIFIED,
+       wins over the add, and MISMATCHES reads 0 on a line that keeps
+       failing.
+     - serious
+     - No clear on a state change. MATCHED holds at 0 while ARMED or
+       BRIDGED, and the return from VERIFIED clears MATCHED only.
+     - rearm (VERIFIED to ALIGNED, MISMATCHES counted after it)
+   * - E2-2
+     - A clear taken from a register that follows the alignment acts in the
+       cycle after the context has verified on the stale count, and one
+       taken from the alignment decision lengthens the window check.
+     - serious
+     - The hold is taken from the context's state register.
+     - rearm; slack through the changed paths (R42, R43)
+   * - E2-3
+     - RELEASE does not close the guard, so compares of slots still given to
+       the context count in IDLE and FAILED, which the plan denied.
+     - minor
+     - The interface note states counting after RELEASE as in release 1.1.
+     - rearm (CTX_COUNT after RELEASE and in FAILED)
+   * - E2-4
+     - A test that arms without table entries written ahead passes on
+       release 1.1 and proves nothing.
+     - minor
+     - Entries are written before ARM while the old guard is open, with equal
+       reads in flight at ARM, COUNT 1 and COUNT 4.
+     - rearm, failing on release 1.1's RTL (R44)
+   * - E2-5
+     - In the bridge cycle the switch multiframe still reads 0, so an owned
+       overhead block with MFN 0 sends the move to FAILED with result 2.
+     - minor
+     - Not in ECO 2. It needs the ARMED decode and a gate on each context's
+       switch check. A trial mapping with the fix in the patch, before the
+       counters were mapped onto the mismatch decode and not kept as a run,
+       found no circuit of one or two gates for the two contexts whose change
+       the signatures showed, and the other fourteen changes were too rare
+       for the random patterns to show. The interface note states the
+       fault.
+     - bridgecycle, a listed miss on releases 1.1 and 1.2 (R44)
+   * - E2-R1
+     - With one gate a context and the nearest group first, context 12's
+       spare read a late state decode over 119 um of wire and missed setup
+       by 186 ps, and the mapping could not see it coming.
+     - serious
+     - Each option is timed roughly (input arrival in release 1.1, wire by
+       driver strength, one stage a gate), two-gate circuits are offered,
+       and the assignment with the smallest latest estimate is taken. The
+       check stage judges every path and every pin's slew, load and fanout.
+     - R41, R42; sign-off slack and electrical (R43)
+   * - E2-R2
+     - The model held MISMATCHES at 0 after ARM, so a design that meets the
+       note (late mismatches counted) failed the next CTX_COUNT read, and no
+       case armed while the copies differ.
+     - minor
+     - The model lets each read that may differ, from 12 cycles before the
+       ARM to its completion, raise MISMATCHES' upper bound. A third rearm
+       life arms while the copies differ (MATCHED 0, MISMATCHES 12 seen).
+     - rearm (R43)
+   * - E2-R3
+     - The note said late compares land while ARMED, but the bridge can be
+       seen two cycles after ARM, and a compare in the bridge cycle is of a
+       read made three cycles earlier.
+     - minor
+     - The note now names ARMED or the first cycle in BRIDGED, and the read
+       three cycles earlier.
+     - not covered (text)
+   * - E2-R4
+     - The rewiring was checked on the same patterns that chose it, so a
+       choice right only on those patterns would pass until sign-off.
+     - minor
+     - Each new signal is proved equal to the replaced one held by the
+       state decode over all values of the registers it reads, and the whole
+       netlist is compared again on a second seed.
+     - every ``make eco2`` (R42); sign-off equivalence (R43)
+   * - E2-R5
+     - The sign-off configuration bounded no rerouted nets, so a route that
+       moved hundreds of neighbours would pass.
+     - minor
+     - A goal of at most 370 nets rerouted, five for each of the 74 nets
+       whose pins change.
+     - sign-off goals (R43)
+   * - E2-S1
+     - Holding MISMATCHES as well needs a gate on the arm clear of all 32
+       counter bits of each context. That clear has 44 to about 140 ps of
+       slack in release 1.1, and an x1 spare driving 2 to 20 pins, up to 49
+       um away, missed by up to 193 ps in 22 places (R35).
+     - minor
+     - MATCHED alone is held, through each context's mismatch decode, which
+       has 251 to 496 ps of slack (R42). MISMATCHES stays as in release 1.1
+       and the interface note states its late count. The spare groups stand along
+       the move controller while its counters sit within 20 um of each
+       other, so a later spare plan should put groups among them, with
+       stronger gates.
+     - R35, R36

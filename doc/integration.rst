@@ -308,3 +308,44 @@ low by the group's own tie cell and the outputs open. The 168 cells take 21.5
 um2. The flops have no scan input, so a later fix that uses one leaves it off
 the chains. ``build/eco1/pnr/reports/eco_spares.tsv`` lists each cell and its
 place.
+
+Release 1.2 (ECO 2)
+-------------------
+
+ECO 2 fixes a fault of the move controller in the metal layers alone, with
+the spare cells of release 1.1. Every cell, fill and tap keeps its master and
+place, so the base layers, the outline, the pins and their order and the
+clock trees are those of release 1.1, and sign-off's frozen check finds no
+change to any of them (run R43). The views of ``make eco2-views`` are written
+into ``build/eco2/pnr/views`` by the same scripts, one corner a session.
+
+Register map. CTX_COUNT[m] (0xC08 + 16 m) changes in one case. A move that
+is armed again while its last life's 128-advance guard is open could count
+compares of reads made before the ARM into MATCHED, and verify in its first
+cycle in ALIGNED on copies that were never compared. From release 1.2 MATCHED
+reads 0 while the move is ARMED or BRIDGED and in its first cycle in ALIGNED
+(Drywall-DEFRAG interface, section Compare). MISMATCHES is not held and may
+count such late compares, as before. VERIFY, the states, events and results
+are unchanged, and software needs no change. The compare against the switch
+multiframe in the bridge cycle is a known fault of every release so far
+(same section): a move that fails so can be released and armed again.
+
+Layers. The change moved 95 pins of existing cells onto 24 new nets and
+rerouted 279 nets (R43). Signal wires changed on M2 to M7 with the vias
+between them and onto the spare cells' pins. No routed wire length changed
+on M1, and M8 and M9 hold only the power grid, which is unchanged. The cells'
+own layers are those of release 1.1.
+
+Spare cells. ECO 2 used 24 cells of the move controller's groups 0 to 3
+(``build/eco2/pnr/rewire.json``). Left in the move controller are, in group
+0, a buffer, two inverters, two NAND2, a NAND3 and an XOR2; in group 1, a
+buffer, an inverter, a NAND2, a NAND3 and an XOR2; in group 2, a buffer, a
+NAND3 and an XOR2; in group 3, a buffer, two NAND2, a NAND3 and an XOR2; and
+groups 4 and 5 whole. Every group keeps its two flops, and the six groups of
+the other units are untouched. Groups 4 and 5 lie 60 to 100 um from the
+contexts' counters.
+
+Timing. Setup at SS is +23.1 ps and hold at FF +17.2 ps (R43). The clock
+trees are unchanged: insertion delays and skews are within 0.1 ps of release
+1.1's, and the schedule errors within 0.2 ps (``make targets`` on R42's
+layout). ``make model-check`` passes on the views of release 1.2.

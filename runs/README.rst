@@ -3,8 +3,9 @@ Runs
 
 One row for each run that decided something. Slack is at SS with 5% OCV and
 the constraints of the func mode, in ps, and "ideal" means ideal clocks before
-the tree. R20 and later are runs of ECO 1, whose "(flow)" figures are the
-layout tool's after its repair stages. A record of each run that decided something stands beside this table.
+the tree. R20 to R32 are runs of ECO 1, whose "(flow)" figures are the
+layout tool's after its repair stages, and R34 and later are runs of ECO 2,
+whose figures are the layout tool's unless sign-off is named. A record of each run that decided something stands beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +303,114 @@ layout tool's after its repair stages. A record of each run that decided somethi
      - 0
      - release 1.0 as R16 (DEF MD5 e20bae19...), ECO 1 as R31 (DEF MD5
        31fa194b987f5e14227581ec568876b7); 54 minutes
+   * - R33
+     - f03d106, ``signoff run signoff/defrag_eco1.toml --release``; SIGNOFF PASS
+     - release run of 1.1
+     - +22.6
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - as R31; 999 s
+   * - R34
+     - ECO 2 on R31's layout, both counters, inputs on signatures
+     - rewiring, routing
+     - -450.3
+     - -836,824
+     - +44.2 (SS)
+     - 0
+     - 0
+     - 26 spares, 0 cells added
+   * - R35
+     - both counters, inputs from buffer trees
+     - rewiring, routing
+     - -192.8
+     - -18,062
+     - +44.4 (SS)
+     - 0
+     - 0
+     - 28 spares; 22 misses
+   * - R36
+     - MATCHED alone, through the mismatch decode
+     - rewiring, routing
+     - -123.0
+     - -2,303
+     - +44.1 (SS)
+     - 0
+     - 0
+     - 18 spares
+   * - R37
+     - inputs by earliest arrival
+     - rewiring, routing
+     - -325.7
+     - -9,744
+     - +44.1 (SS)
+     - 0
+     - 0
+     - 18 spares
+   * - R38
+     - inputs by strongest driver
+     - rewiring, routing
+     - -186.0
+     - -2,907
+     - +44.1 (SS)
+     - 0
+     - 0
+     - 18 spares
+   * - R39
+     - latest decode chooses first
+     - rewiring, routing
+     - -86.0
+     - -2,899
+     - +44.1 (SS)
+     - 0
+     - 0
+     - 18 spares
+   * - R40
+     - rough timing, most constrained first
+     - rewiring, routing
+     - -124.2
+     - -1,039
+     - +44.2 (SS)
+     - 0
+     - 0
+     - 18 spares
+   * - R41
+     - smallest latest estimate; sign-off without function checks; FAIL on slew
+     - GDS, sign-off
+     - +4.1 (sign-off +19.4)
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 18 spares; 269 nets rerouted
+   * - R42
+     - weak drivers within 10 um, ``make eco2``
+     - GDS, views
+     - +5.0
+     - 0
+     - +17.5 (FF)
+     - 0
+     - 0
+     - 24 spares, 74 nets touched; 0 cells added
+   * - R43
+     - R42's layout, ``signoff run signoff/defrag_eco2.toml --record``, own checks; SIGNOFF PASS
+     - GDS, views, sign-off, own checks
+     - +23.1
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - 48,356 placed cells; 0 added, removed, resized or moved; 279 nets rerouted
+   * - R44
+     - 1.2's bench on 1.1's RTL and the pending run on both, ``make eco2-bench-record``
+     - bench (expected to fail)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.1: rearm fails (MATCHED 6 after ARM), 16 of 17; bridgecycle fails on 1.1 and 1.2
 
 Records
 -------
@@ -323,3 +432,6 @@ Records
 - R18 and R19 (``r18_r19_release.rst``) cover release 1.0.
 - R20 to R32 (``r20_r32_eco1.rst``) cover ECO 1 on release 1.0's routed
   database, its closure by class and the sign-off of release 1.1.
+- R33 to R46 (``r33_r46_eco2.rst``) cover the release run of 1.1, the path
+  that limits it, and ECO 2 in the metal layers: how the rewiring is found,
+  the spare cells used and left, and the sign-off and release of 1.2.

@@ -22,18 +22,25 @@ chip-level owner's guide to the views is in
 [doc/integration.rst](doc/integration.rst). The SRAM views are typical-only
 models, so timing through the macros, power and IR drop are estimates.
 
-**Release 1.1** is ECO 1 on release 1.0's routed database: a VERIFY register
-that makes the number of matches before a switch programmable, `hresp` from a
-flop of its own, and twelve spare-cell groups. The RTL and testbench of
-release 1.0 stay as they are, and the change is a patch in `eco/` that make
-applies to a copy. `signoff run signoff/defrag_eco1.toml --record` on the ECO
-layout of commit d17ebdf ended SIGNOFF PASS with 29 checks (run R31), and
-`make signoff` from a clean checkout of b38b085 with an empty home folder
-rebuilt release 1.0 with R16's routed DEF, built the ECO with R31's routed
-DEF, ended SIGNOFF PASS for both and passed every own check on both, in 54
-minutes on 8 threads (run R32). Later commits change documents, script
-comments, unused code of the patch search (its patch was checked to be the
-same) and one check case only. See [Release 1.1](#release-11-eco-1) below.
+**Release 1.1** is commit f03d106, ECO 1 on release 1.0's routed database: a
+VERIFY register that makes the number of matches before a switch
+programmable, `hresp` from a flop of its own, and twelve spare-cell groups.
+The RTL and testbench of release 1.0 stay as they are, and the change is a
+patch in `eco/` that make applies to a copy. `signoff run
+signoff/defrag_eco1.toml --release` on it ended SIGNOFF PASS with 30 checks
+(run R33), as `--record` had on the layout of commit d17ebdf (R31), and `make
+signoff` from a clean checkout of b38b085 rebuilt both releases with their
+recorded DEF checksums and passed every own check (R32). See [Release
+1.1](#release-11-eco-1) below.
+
+**Release 1.2** is ECO 2, made in the metal layers alone on release 1.1's
+routed database with 24 of ECO 1's spare cells: MATCHED holds at 0 while a
+move is ARMED or BRIDGED, so that compares of reads made before an ARM can no
+longer verify a move on copies that were never compared (review finding
+E1-R7). `signoff run signoff/defrag_eco2.toml --record` on the layout of
+run R42 ended SIGNOFF PASS with 29 checks, no cell added, removed, resized or
+moved and the base layers unchanged (R43). See [Release
+1.2](#release-12-eco-2) below.
 
 ## Targets and results
 
@@ -96,6 +103,55 @@ ECO's views, `hresp` included (0.08 ps), and the other own checks pass as on
 release 1.0. How the ECO closed, class by class, is in
 [runs/r20_r32_eco1.rst](runs/r20_r32_eco1.rst).
 
+Setup at SS fell from +37.3 ps to +22.6 ps. The path that limits release 1.1
+runs from `u_move_ctrl.engine_delta_q[6]` to
+`u_move_ctrl.g_context[0].state_q[2]`: the new offset's adder, the alignment
+window compare, the decode of a legal and not yet passed alignment that fans
+out to all 16 contexts, and the context's next state. In release 1.0 the same
+path had +117.9 ps (layout tool, `make eco2-limit-path`). ECO 1 put its new
+next-state cells of the VERIFIED transition (an AO331x2 of 110 ps and an
+inverter) and a tap buffer of 77 ps on the decode net onto it, 94 ps in all,
+which leaves +23.1 ps there (+22.6 ps in sign-off). See
+[runs/r33_r46_eco2.rst](runs/r33_r46_eco2.rst).
+
+## Release 1.2 (ECO 2)
+
+![Routed layout of release 1.2](doc/images/defrag_eco2_routed.png)
+
+`make eco2` synthesizes the patched copy (the patch applies on top of ECO 1's
+copy), traces the 256 changed MATCHED bits back to the signals that keep or
+clear them and to each context's state decode, takes release 1.1's slack
+through each candidate, and maps each context onto one or two spare gates of
+the move controller's groups by the smallest latest estimate. The rewiring
+stage adds, removes, resizes and moves no cell. The routing stage reroutes
+the 74 touched nets incrementally, and a check stage per corner judges every
+path and pin. No spare buffer was needed. Figures from R43 (layout of run
+R42) and `make targets` on it:
+
+| Target (the specification's) | Limit | Release 1.2 | Release 1.1 |
+|---|---|---|---|
+| Setup at SS, both modes | >= 0 | +23.1 ps | +22.6 ps |
+| Hold at SS and FF, both modes | >= 0 | +17.2 ps (FF), +48.9 ps (SS) | same |
+| Insertion delay | <= 350 ps | core_clk 323.8, hclk 145.5, tclk 344.2 ps | 323.7, 145.5, 344.1 ps |
+| Unscheduled skew | <= 80 ps | 52.8, 2.1, 52.8 ps | same |
+| Schedule, each group's mean | within 15 ps | maps -7.2, write clocks -5.2, read clocks -6.6, pointer -0.7 ps off | -7.0, -5.2, -6.6, -0.5 ps |
+| Hold buffers | < 10% of cell area | 3.35% | 3.35% |
+| SLVT share | <= 32% | 4.37% | 4.37% |
+| Static IR drop | <= 3% per rail | VSS 1.38% worst (estimate) | VDD 1.33%, VSS 1.38% |
+| Throughput, latency | 544 Gb/s, 10 cycles | 544.1 Gb/s, 7 cycles | same |
+| Cells added, removed, resized, moved | the ECO's goals: none | 0, 0, 0, 0 | |
+| Nets rerouted | at most 370 | 279 | |
+| Bench, coverage, mutants | all pass, bars | 17 of 17; 100% lines, 99.66% branches; 29 of 30, 20 of 20 | 17 of 17; same |
+
+MISMATCHES could not be held as well: a spare gate in series with each
+context's arm clear missed setup by up to 193 ps in 22 places (R35), so it is
+kept as in release 1.1 and the interface note states its late count (review
+finding E2-S1). The switch check in the bridge cycle (E2-5) was tried once
+and not mapped (see the review table), and is left for a later change. The
+spare cells used, their wires and slack, and what is left of each group are
+in [runs/r33_r46_eco2.rst](runs/r33_r46_eco2.rst) and
+[doc/integration.rst](doc/integration.rst).
+
 ## What is closed and what is open
 
 Closed:
@@ -129,7 +185,16 @@ Closed:
   20 of 20), the independent review of the change (14 findings, E1-1 to
   E1-R9, in the review table), the ECO stages on the frozen database, the
   views of release 1.1 and SIGNOFF PASS of `signoff/defrag_eco1.toml` (R31),
-  with every own check passing on the ECO's layout.
+  with every own check passing on the ECO's layout. Its release run ended
+  SIGNOFF PASS (R33).
+- ECO 2 (release 1.2): the rule for MATCHED after ARM in the interface note,
+  the RTL patch, the reference model and the rearm cases written from the
+  note (they fail on release 1.1's RTL and pass on 1.2), the independent
+  review (E2-R1 to E2-R5, with E2-1 to E2-5 and E2-S1), the metal-only stages
+  on release 1.1's database with 24 spare cells and no cell added, removed,
+  resized or moved, the views of release 1.2 and SIGNOFF PASS of
+  `signoff/defrag_eco2.toml` with 29 checks (R43), with every own check
+  passing on its layout.
 
 Open:
 
@@ -138,10 +203,27 @@ Open:
   3 ps tolerance, because the model writer takes two inputs of the gate
   ahead of `hresp` as switching together (R16). Release 1.1 drives `hresp`
   from a flop, and the check passes on its views.
-- Two findings of the ECO review are left for a later change: the spare flops
-  have no scan input, and a context released after its guard and armed again
-  can count a compare in flight at ARM towards COUNT (Drywall-DEFRAG design
-  review, E1-R6 and E1-R7).
+- The spare flops have no scan input (Drywall-DEFRAG design review, E1-R6).
+- MISMATCHES may count compares of reads made in the three cycles before an
+  ARM, as in release 1.1, because holding it too missed timing in the metal
+  layers (E2-S1). No state, event or result depends on it.
+- A compare in the bridge cycle of an owned overhead block with MFN 0 fails
+  the move with result 2 in every release (E2-5). The testbench run
+  `bridgecycle` stands in `tb/runs_pending.txt` of the patch and fails on
+  releases 1.1 and 1.2 (R44), and the interface note states the fault.
+- The rearm cases rely on an ARM reaching the core within about 20 cycles of
+  its address phase, and the model lets up to 112 late mismatches pass where
+  release 1.2 shows 12, with no lower bound.
+- ECO 2's rewiring finds changed registers by signatures, so a change that
+  random patterns rarely excite could be missed. Each new signal is proved
+  exactly, and sign-off's equivalence check proves the whole netlist (R43).
+- ECO 2's repair stage only checks each corner and stops on any miss. It has
+  no spare-buffer repair of its own, because no miss was left once the
+  assignment was timed (R42). Its check of every pin's limits was added after
+  sign-off found the slew misses of R41, and has not been seen to fail in the
+  stage itself.
+- After ECO 2 the move controller's groups hold 42 gates and 12 flops, 8 of
+  the gates in the two groups within 20 um of the contexts' counters (E2-S1).
 - The patch search reuses a routed net wider than 18 inputs on equal inputs
   and signatures without a proof of its own; sign-off's equivalence check
   proves the whole ECO netlist (R31).
@@ -165,8 +247,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs, side by side, the sign-off command on the RTL and testbench of
 release 1.0 (`signoff run signoff/defrag.toml --only
-lock,design,bench,coverage,mutants`), the same on the patched copy of ECO 1
-(`signoff/defrag_eco1.toml`), and the flow through global placement with
+lock,design,bench,coverage,mutants`), the same on the patched copies of ECO
+1 (`signoff/defrag_eco1.toml`) and ECO 2 (`signoff/defrag_eco2.toml`), and
+the flow through global placement with
 scan stitched, the floorplan and scan check, the equivalence proof of the
 stitched netlist against the RTL, and `signoff run --early` on the placed
 design. `make signoff` rebuilds release 1.0 from a clean checkout to GDS,
@@ -174,10 +257,15 @@ prints its routed DEF checksum, runs its whole sign-off and the project's own
 checks (scan shift simulation, four-state reset check, target measurements,
 pin, constraint and model checks), then builds ECO 1 on that database, signs
 it off and runs the same own checks on it, with `make model-check` and the
-check of the generated frozen list. The whole run took 54 minutes on 8
-threads from a clean checkout (R32), and `make ci` about 8 minutes. Targets of their own: `make synth`, `make
-place`, `make final`, `make views`, `make eco`, `make eco-views`, `make
-eco-own-checks`, `make scan-sim`, `make xcheck`, `make targets`, `make
+check of the generated frozen list, and then does the same for ECO 2 on ECO
+1's database. It prints each release's routed DEF checksum. For releases 1.0
+and 1.1 the whole run took 54 minutes on 8 threads from a clean checkout
+(R32), and `make ci` about 8 minutes.
+Targets of their own: `make synth`, `make place`, `make final`, `make
+views`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco2`,
+`make eco2-views`, `make eco2-own-checks`, `make eco2-limit-path`, `make
+eco2-bench-record` (release 1.2's bench on release 1.1's RTL and the pending
+runs, expected to fail), `make scan-sim`, `make xcheck`, `make targets`, `make
 check-pins`, `make views-check`, `make model-check`, `make
 compare-extraction`.
 
@@ -193,11 +281,11 @@ OpenROAD and KLayout draw the pictures and merge the GDS. Build results go to
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, one module per file, in `rtl/files.f` order |
-| `eco/` | ECO 1: the patch to the RTL and testbench, and the make rules that apply it to a copy |
+| `eco/` | ECO 1 and ECO 2: the patches to the RTL and testbench, and the make rules that apply them to copies |
 | `models/` | Simulation models of the two macros |
 | `tb/` | Self-checking testbench and reference model |
 | `tests/` | Scan shift and four-state benches, and the bad inputs that each own check is seen to refuse |
-| `flow/` | Constraints by mode (`flow/constraints/`), layout scripts by stage, ECO 1's stages (`flow/eco/`), own checks |
+| `flow/` | Constraints by mode (`flow/constraints/`), layout scripts by stage, ECO 1's stages (`flow/eco/`), ECO 2's rewiring and stages (`flow/eco2/`), own checks |
 | `tools/` | Everything that names the team's tools: make includes, synthesis script, equivalence job |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Specification, interface, register port, design review, skew schedule, integration notes |
