@@ -116,3 +116,18 @@ eco2-limit-path: $(PNR_FINAL)/defrag.odb $(ECO_FINAL)/defrag.odb $(ECO2_FINAL)/d
 	  $(PNR_TOOL) flow/eco2/path.tcl > $(ECO2_PNR)/logs/limit_path_$${release%%:*}.log 2>&1 || exit 1; \
 	  grep -H 'slack' $(ECO2_PNR)/reports/limit_path_$${release%%:*}.rpt; \
 	done
+
+# CASE OF THE CHECK STAGE
+# With a slew limit far below the block's own, the check stage must stop on the pins over it.
+ECO2_CASE_DIR := $(ECO2_PNR)/case
+.PHONY: eco2-repair-case
+eco2-repair-case: $(ECO2_PNR)/32_eco2_route.odb $(ECO2_GROUPS)
+	rm -rf $(ECO2_CASE_DIR)
+	mkdir -p $(ECO2_CASE_DIR)/constraints
+	cp flow/constraints/*.sdc $(ECO2_CASE_DIR)/constraints/
+	echo 'set_max_transition 20 [current_design]' >> $(ECO2_CASE_DIR)/constraints/defrag_func.sdc
+	@if $(ECO2_ENV) SDC=$(ECO2_CASE_DIR)/constraints/defrag_func.sdc ECO2_CORNER=SS ECO2_INPUT=32_eco2_route \
+	    ECO2_OUTPUT=33_eco2_case $(PNR_TOOL) flow/eco2/repair.tcl > $(ECO2_CASE_DIR)/repair.log 2>&1; then \
+	  echo "the check stage passed a layout with pins over a 20 ps slew limit"; exit 1; fi
+	@grep -q 'limit -' $(ECO2_PNR)/reports/33_eco2_case.txt || { echo "the check stage stopped without naming a pin"; tail $(ECO2_CASE_DIR)/repair.log; exit 1; }
+	@echo "the check stage refused $$(grep -c 'limit -' $(ECO2_PNR)/reports/33_eco2_case.txt) pins over a 20 ps slew limit, as it should"
