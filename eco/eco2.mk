@@ -64,6 +64,7 @@ eco2-own-checks: $(ECO2_DESIGN)
 	  TARGETS_SIGNOFF=$(BUILD)/signoff/defrag_eco2
 	$(MAKE) --no-print-directory check-pins check-pins-case check-pins-doc views-check views-check-case \
 	  model-check model-check-case $(ECO2_CHECKS) $(ECO2_OLD)
+	$(MAKE) --no-print-directory eco2-repair-case THREADS=$(THREADS)
 
 # RELEASE 1.2 BENCH ON RELEASE 1.1, AND THE PENDING RUNS
 # The bench of release 1.2 runs on release 1.1's RTL to show that its new cases find the fault, and the
