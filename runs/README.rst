@@ -392,7 +392,8 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - +17.5 (FF)
      - 0
      - 0
-     - 24 spares, 74 nets touched; 0 cells added
+     - 24 spares, 74 nets touched; 0 cells added; DEF MD5
+       9cba70dca755ad84ba1a3e6cdb8e217b
    * - R43
      - R42's layout, ``signoff run signoff/defrag_eco2.toml --record``, own checks; SIGNOFF PASS
      - GDS, views, sign-off, own checks
@@ -411,6 +412,24 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - not run
      - not run
      - 1.1: rearm fails (MATCHED 6 after ARM), 16 of 17; bridgecycle fails on 1.1 and 1.2
+   * - R45
+     - fd5f5b2, ``signoff run signoff/defrag_eco2.toml --release``; SIGNOFF PASS
+     - release run of 1.2
+     - +23.1
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - as R43; 1,833 s beside R46
+   * - R46
+     - fd5f5b2, ``make signoff`` in a clean clone with an empty home; SIGNOFF PASS for all three
+     - GDS, views, sign-off and own checks of releases 1.0, 1.1 and 1.2
+     - +23.1
+     - 0
+     - +17.2
+     - 0
+     - 0
+     - DEF MD5 e20bae19..., 31fa194b..., 9cba70dc... as R16, R31, R42; 4,113 s
 
 Records
 -------

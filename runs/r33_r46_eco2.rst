@@ -51,7 +51,7 @@ reports it on each release's routed database:
      - +23.1
    * - 1.2
      - as 1.1
-     - as 1.1
+     - 1,127.3
      - +23.6
 
 ECO 1 put its new next-state cells of the VERIFIED transition on this path
@@ -165,7 +165,8 @@ weak drivers within 10 um.
 Sign-off of release 1.2 (R43)
 -----------------------------
 
-``signoff run signoff/defrag_eco2.toml --record`` on R42's layout ended::
+``signoff run signoff/defrag_eco2.toml --record`` on R42's layout (routed DEF
+MD5 9cba70dca755ad84ba1a3e6cdb8e217b) ended::
 
     PASS  frozen       5 of 5 items passed, 150 s
     PASS  electrical   13 of 13 items passed, 188 s
@@ -420,6 +421,33 @@ runs pass (R43). The bridge-cycle run fails on both releases with the move in
 FAILED, result 2, as the interface note now states. It stays in
 ``tb/runs_pending.txt`` of the patch as a listed miss.
 
+Release of 1.2 (R45, R46)
+-------------------------
+
+``signoff run signoff/defrag_eco2.toml --release`` on commit fd5f5b2 ended::
+
+    PASS  frozen       5 of 5 items passed, 141 s
+    PASS  equiv        6 of 6 items passed, 244 s
+    PASS  goals        19 of 19 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS defrag_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 1,833 s on 6 threads, beside R46 on 8.
+
+``make signoff THREADS=8`` in a clean clone of fd5f5b2 with an empty home
+folder printed::
+
+    e20bae193477a96a7dac9216889d6342  build/pnr/final/defrag.def
+    SIGNOFF PASS defrag: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    31fa194b987f5e14227581ec568876b7  build/eco1/pnr/final/defrag.def
+    SIGNOFF PASS defrag_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    9cba70dca755ad84ba1a3e6cdb8e217b  build/eco2/pnr/final/defrag.def
+    SIGNOFF PASS defrag_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and passed every own check on the three releases, each case refusing its bad
+input, with exit 0 after 4,113 s. Releases 1.0 and 1.1 came back with the
+checksums of R16 and R31, and release 1.2 with R42's.
+
 What was not done
 -----------------
 
@@ -428,7 +456,8 @@ What was not done
 - The repair stage only checks each corner and stops on a miss. It has no
   spare-buffer repair of its own, since no miss was left after R42. Its check
   of every pin's limits was added after R41's sign-off run showed the slew
-  misses, and has not been seen to fail in the stage itself.
+  misses. ``make eco2-repair-case`` runs the stage with a 20 ps slew limit,
+  and it stops on 179,528 pins.
 - The switch check in the bridge cycle (E2-5) was tried once, before the
   counters moved to the mismatch decode, and not mapped. That trial is not a
   run of the table.

@@ -37,9 +37,16 @@ recorded DEF checksums and passed every own check (R32). See [Release
 routed database with 24 of ECO 1's spare cells: MATCHED holds at 0 while a
 move is ARMED or BRIDGED, so that compares of reads made before an ARM can no
 longer verify a move on copies that were never compared (review finding
-E1-R7). `signoff run signoff/defrag_eco2.toml --record` on the layout of
-run R42 ended SIGNOFF PASS with 29 checks, no cell added, removed, resized or
-moved and the base layers unchanged (R43). See [Release
+E1-R7). Release 1.2 is commit fd5f5b2. `signoff run
+signoff/defrag_eco2.toml --record` on the layout of run R42 ended SIGNOFF
+PASS with 29 checks, no cell added, removed, resized or moved and the base
+layers unchanged (R43), and `signoff run signoff/defrag_eco2.toml --release`
+on fd5f5b2 ended SIGNOFF PASS with 30 checks (R45). `make signoff` from a
+clean checkout of fd5f5b2 with an empty home folder rebuilt releases 1.0 and
+1.1 with their recorded routed DEF checksums, built release 1.2 with R42's
+(9cba70dca755ad84ba1a3e6cdb8e217b), ended SIGNOFF PASS for all three and
+passed every own check on each, in 69 minutes on 8 threads (R46). Later
+commits add the check stage's case and change documents only. See [Release
 1.2](#release-12-eco-2) below.
 
 ## Targets and results
@@ -220,8 +227,8 @@ Open:
 - ECO 2's repair stage only checks each corner and stops on any miss. It has
   no spare-buffer repair of its own, because no miss was left once the
   assignment was timed (R42). Its check of every pin's limits was added after
-  sign-off found the slew misses of R41, and has not been seen to fail in the
-  stage itself.
+  sign-off found the slew misses of R41. `make eco2-repair-case` runs the stage
+  with a 20 ps slew limit, and it stops on 179,528 pins.
 - After ECO 2 the move controller's groups hold 42 gates and 12 flops, 8 of
   the gates in the two groups within 20 um of the contexts' counters (E2-S1).
 - The patch search reuses a routed net wider than 18 inputs on equal inputs
@@ -258,9 +265,9 @@ checks (scan shift simulation, four-state reset check, target measurements,
 pin, constraint and model checks), then builds ECO 1 on that database, signs
 it off and runs the same own checks on it, with `make model-check` and the
 check of the generated frozen list, and then does the same for ECO 2 on ECO
-1's database. It prints each release's routed DEF checksum. For releases 1.0
-and 1.1 the whole run took 54 minutes on 8 threads from a clean checkout
-(R32), and `make ci` about 8 minutes.
+1's database. It prints each release's routed DEF checksum. The whole run
+took 69 minutes on 8 threads from a clean checkout of fd5f5b2 (R46, with the
+release run R45 beside it), and `make ci` about 11 minutes.
 Targets of their own: `make synth`, `make place`, `make final`, `make
 views`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco2`,
 `make eco2-views`, `make eco2-own-checks`, `make eco2-limit-path`, `make
