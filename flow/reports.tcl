@@ -9,6 +9,7 @@ set reports $pnr_dir/reports
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 1 > $reports/worst_paths.rpt
 report_checks -path_delay max -format end -group_path_count 20 -sort_by_slack > $reports/worst_endpoints.rpt
+endpoint_classes $reports/endpoint_classes.rpt
 with_output_to_variable wns { report_worst_slack -max -digits 1 }
 with_output_to_variable tns { report_tns -max -digits 1 }
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }

@@ -95,8 +95,11 @@ set clock_wire_layer M5              ;# the platform's clock wire estimate is fa
 # SKEW SCHEDULE
 # Group, planned offset from the mean register arrival at the slow corner in ps, instances and their
 # clock pin. Each group is taken off the tree before it is built and hung at its offset afterwards.
-# The offsets come from the schedule table, which the target measurements read too.
-set schedule_table [open [file join [file dirname [info script]] clock_schedule.tsv]]
+# The offsets come from the schedule table, which the target measurements read too. A speed grade
+# names its own table.
+set schedule_file [file join [file dirname [info script]] clock_schedule.tsv]
+if {[info exists ::env(CLOCK_SCHEDULE)] && $::env(CLOCK_SCHEDULE) ne ""} { set schedule_file $::env(CLOCK_SCHEDULE) }
+set schedule_table [open $schedule_file]
 gets $schedule_table
 set planned_offsets {}
 while {[gets $schedule_table line] >= 0} {
@@ -172,3 +175,7 @@ set picture_width 1400
 # CHECKS
 set utilization_below 1.0             ;# points under the start utilization
 set utilization_above 3.0             ;# points over it, for the buffers and sizing of placement
+
+# SPEED GRADE
+# A speed grade's own settings are read last and change only what differs from the releases at 1.0625 GHz.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }

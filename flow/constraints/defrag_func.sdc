@@ -1,7 +1,11 @@
 set here [file dirname [info script]]
 
 # CLOCKS
-create_clock -name core_clk -period 941 [get_ports core_clk]
+# The core period is the speed grade's: 941 ps for the releases at 1.0625 GHz, 833 ps at 1.2 GHz. Every
+# bound below that is one core period takes it from here.
+set core_period 941
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} { set core_period $::env(CORE_PERIOD) }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -43,7 +47,7 @@ set_output_delay {*}$host -min 0 $ahb_outputs
 
 # RESETS
 # core_rst_n asserts at any time and is released through its synchronizer, so only a bound on the wire is kept.
-set_max_delay 941 -from [get_ports core_rst_n]
+set_max_delay $core_period -from [get_ports core_rst_n]
 # A release of core_rst_n close to the clock edge only costs the synchronizer one cycle, so removal is not checked.
 set_false_path -hold -from [get_ports core_rst_n]
 # hresetn asserts at any time and is released through its synchronizer, so only a bound on the wire is kept.
@@ -54,12 +58,12 @@ set_false_path -hold -from [get_ports hresetn]
 # CROSSINGS
 # From hclk to core_clk the request toggle goes through a synchronizer, and the address and data it qualifies are held
 # until the acknowledge returns. One core_clk period keeps all of them ahead of the synchronized request.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 # From hclk to core_clk the held words are stable when they are sampled, and the synchronizer takes any arrival.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # From core_clk to hclk the acknowledge, event toggles and the awake level go through synchronizers, and the read data is
 # held until the acknowledge has crossed. One core_clk period keeps them ahead of the synchronized toggles.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 # From core_clk to hclk the held read data is stable when it is sampled, and the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
@@ -70,11 +74,11 @@ set stitched [llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}
 if {$stitched} {
   # scan_in reaches only scan inputs of flops while scan_en is low, so nothing captures it in this mode. The bound
   # keeps the wire no longer than a functional path.
-  set_max_delay 941 -from [get_ports {scan_in[*]}]
+  set_max_delay $core_period -from [get_ports {scan_in[*]}]
   # No flop captures scan_in in this mode, so it has no hold requirement.
   set_false_path -hold -from [get_ports {scan_in[*]}]
   # scan_out carries the last flop of each chain, which has no meaning outside shift. The bound keeps the wire short.
-  set_max_delay 941 -to [get_ports {scan_out[*]}]
+  set_max_delay $core_period -to [get_ports {scan_out[*]}]
   # Nothing outside samples scan_out in this mode, so it has no hold requirement.
   set_false_path -hold -to [get_ports {scan_out[*]}]
 }
