@@ -5,9 +5,15 @@ PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/syn/defrag.synth.v
 PNR_SDC ?= flow/constraints/defrag_func.sdc
 PNR_CHECK_INPUT ?= $(PNR_DIR)/8_scan_stitch.odb
-PNR_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC)
+# A speed grade gives its own settings file, schedule table and core period; the releases at 1.0625 GHz
+# leave all three empty.
+PNR_GRADE_SETTINGS ?=
+PNR_SCHEDULE ?= flow/clock_schedule.tsv
+CORE_PERIOD ?=
+PNR_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) \
+  GRADE_SETTINGS=$(PNR_GRADE_SETTINGS) CLOCK_SCHEDULE=$(PNR_SCHEDULE) CORE_PERIOD=$(CORE_PERIOD)
 PNR_TOOL = laypnr -threads $(THREADS) -no_splash -exit
-PNR_COMMON = flow/setup.tcl flow/settings.tcl flow/clock_schedule.tsv
+PNR_COMMON = flow/setup.tcl flow/settings.tcl $(PNR_SCHEDULE) $(PNR_GRADE_SETTINGS)
 PNR_CONSTRAINTS = $(sort $(PNR_SDC) $(wildcard flow/constraints/*.sdc))
 
 .PHONY: floorplan place place-gpl picture check-floorplan check-floorplan-case pnr-force
@@ -18,7 +24,7 @@ PNR_CONSTRAINTS = $(sort $(PNR_SDC) $(wildcard flow/constraints/*.sdc))
 define pnr_stage
 $(PNR_DIR)/stamps/$(1).md5: $(3) pnr-force
 	@mkdir -p $$(@D)
-	@{ md5sum $(2) $(PNR_COMMON) $(3); echo "$(PNR_NETLIST) $(PNR_SDC)"; } > $$@.new
+	@{ md5sum $(2) $(PNR_COMMON) $(3); echo "$(PNR_NETLIST) $(PNR_SDC)$(if $(CORE_PERIOD), $(CORE_PERIOD))"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(4): $(PNR_DIR)/stamps/$(1).md5
@@ -65,6 +71,18 @@ check-floorplan-case: $(PNR_DIR)/8_scan_stitch.odb
 	else echo "check-floorplan refused the rotated macro, as it should"; fi
 
 pnr-force:
+
+# FAILING ENDPOINTS BY CLASS
+# At any stage: the unit of the start point to the unit of the end point, with the worst path of each class.
+CLASSES_STAGE ?= 9_detail_place
+CLASSES_SPEF ?=
+
+.PHONY: classes
+classes: $(PNR_DIR)/$(CLASSES_STAGE).odb
+	@mkdir -p $(PNR_DIR)/logs
+	set -o pipefail; $(PNR_ENV) CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_SPEF=$(CLASSES_SPEF) $(PNR_TOOL) flow/classes.tcl \
+	  > $(PNR_DIR)/logs/classes_$(CLASSES_STAGE).log 2>&1 || { tail -20 $(PNR_DIR)/logs/classes_$(CLASSES_STAGE).log; exit 1; }
+	@head -30 $(PNR_DIR)/reports/$(CLASSES_STAGE)_classes.rpt
 
 # LAYOUT: CLOCK TREES TO THE FINAL VIEWS
 
@@ -127,7 +145,7 @@ PNR_VIEW_CORNERS = SS FF
 PNR_VIEW_MODES = func shift
 PNR_VIEW_MODELS = $(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/defrag_$(corner).lib $(PNR_VIEWS)/defrag_shift_$(corner).lib)
 PNR_VIEW_SDCS = $(foreach mode,$(PNR_VIEW_MODES),$(foreach corner,$(PNR_VIEW_CORNERS),$(PNR_VIEWS)/constraints/defrag_$(mode)_$(corner).sdc))
-PNR_VIEW_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(PNR_DIR)
+PNR_VIEW_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(PNR_DIR) GRADE_SETTINGS=$(PNR_GRADE_SETTINGS) CLOCK_SCHEDULE=$(PNR_SCHEDULE) CORE_PERIOD=$(CORE_PERIOD)
 
 # $(1) mode_corner or corner
 pnr_view_mode = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
@@ -155,7 +173,8 @@ $(PNR_VIEWS)/constraints/defrag_%.sdc: $(PNR_FINAL)/defrag.odb $(PNR_FINAL)/defr
 views: $(PNR_VIEW_MODELS) $(PNR_VIEWS)/defrag.lef $(PNR_VIEW_SDCS) $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef $(PNR_FINAL)/defrag.gds
 	@mkdir -p $(PNR_VIEWS)/constraints
 	cp $(PNR_FINAL)/defrag.v $(PNR_FINAL)/defrag.spef $(PNR_FINAL)/defrag.gds $(PNR_VIEWS)/
-	cp flow/constraints/*.sdc flow/clock_schedule.tsv $(PNR_VIEWS)/constraints/
+	cp flow/constraints/*.sdc $(PNR_VIEWS)/constraints/
+	cp $(PNR_SCHEDULE) $(PNR_VIEWS)/constraints/clock_schedule.tsv
 	@ls -l $(PNR_VIEWS)
 
 # PLAIN CONSTRAINTS AGAINST THE BLOCK'S OWN

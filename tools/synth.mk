@@ -30,13 +30,14 @@ synth: $(SYNTH_NETLIST)
 # Settings that change the netlist without touching a file
 $(SYNTH_DIR)/settings.txt: synth-settings
 	@mkdir -p $(@D)
-	@echo 'MOVES=$(MOVES) SOURCES=$(SYNTH_SOURCES)' | cmp -s - $@ || echo 'MOVES=$(MOVES) SOURCES=$(SYNTH_SOURCES)' > $@
+	@echo 'MOVES=$(MOVES) SOURCES=$(SYNTH_SOURCES)$(if $(CORE_PERIOD), PERIOD=$(CORE_PERIOD))' | cmp -s - $@ \
+	  || echo 'MOVES=$(MOVES) SOURCES=$(SYNTH_SOURCES)$(if $(CORE_PERIOD), PERIOD=$(CORE_PERIOD))' > $@
 
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SOURCES) $(SYNTH_LIST) $(wildcard flow/constraints/*.sdc) $(SYNTH_DIR)/settings.txt
 	@test -n "$(SYNTH_SOURCES)" || { echo "no RTL in $(SYNTH_RTL)"; exit 1; }
 	rm -rf $(SYNTH_DIR)/stages $@
 	@echo "synthesis of $(SYNTH_RTL) into $@, log in $(SYNTH_DIR)/synth.log"
-	@gatesyn tools/synth.tcl out $(SYNTH_DIR) threads $(THREADS) moves $(MOVES) sdc $(SYNTH_SDC) \
+	@CORE_PERIOD=$(CORE_PERIOD) gatesyn tools/synth.tcl out $(SYNTH_DIR) threads $(THREADS) moves $(MOVES) sdc $(SYNTH_SDC) \
 	  libs "$(SYNTH_LIBS)" lefs "$(SYNTH_LEFS)" rc $(ASAP7)/setRC.tcl sources "$(SYNTH_SOURCES)" \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_DIR)/synth.log
