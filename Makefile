@@ -7,6 +7,7 @@ MOVES ?= 16
 all: place
 
 include $(wildcard eco/*.mk)
+include $(wildcard grade/*.mk)
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 

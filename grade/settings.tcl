@@ -1,0 +1,2 @@
+# TIMING
+set core_period 833
