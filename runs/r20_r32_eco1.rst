@@ -204,3 +204,35 @@ Not done
   (review E1-R7), as release 1.0 could. It is left for a later change.
 - Nets wider than 18 inputs are reused on equal inputs and signatures, with
   sign-off's equivalence check as their proof.
+
+What sign-off left out
+----------------------
+
+R31's report has SIGNOFF PASS with every check passed or not applicable and
+none left unrun. Its notes are those of release 1.0's report (R18), with
+these differences:
+
+- RTL proof: full. All 8,154 registers' next states and all 627 outputs were
+  proved equal to the patched RTL, with ``scan_en`` and ``test_mode`` at 0
+  and the 16 scan outputs not compared, as for equivalence.
+- Frozen: the placement check allows the 372 changes of the generated
+  exception list, and the clock-tree check allows 58 (the 34 new registers and
+  the 24 spare flops).
+- DRC: clean on the 36 windows checked, of the die's 180. 23,599 markers in
+  13 rules that stock blocks break too were not judged (V1.S.4 is new, with 2
+  markers).
+- Size: 38,897 logic cells against the configuration's 100,000.
+- Record: not applicable, since ``--record`` wrote the 19 figures to
+  ``runs/signoff.csv`` without comparing them.
+
+The rest stand as in R18: the SRAMs are black boxes in DRC and LVS, LVS traces
+metal to the cells' pins with no device extracted, the kit has no antenna
+rules, glitch power is left out and the SRAMs' power is Liberty's plus 3 mW
+per ``fakeregfile_128x64`` and 1 mW per ``fakeram7_64x28``, so power and IR
+drop are estimates. IR drop is static, SRAM paths rest on typical-only timing
+views, one set of RC rules serves both corners, and the ``shift`` mode's
+crossings were not searched. Non-default-rule nets are held to the LEF's
+spacing, fanout is not judged, the two resets are timed by ``set_max_delay``
+alone, 13 listed unread input bits pass, and 15 mutants were set aside by rule
+with the survivor of R18 not caught. The release run R33 wrote the same notes,
+except that its record check compared all 21 figures.

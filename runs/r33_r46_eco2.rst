@@ -461,3 +461,29 @@ What was not done
 - The switch check in the bridge cycle (E2-5) was tried once, before the
   counters moved to the mismatch decode, and not mapped. That trial is not a
   run of the table.
+
+What sign-off left out
+----------------------
+
+R43's report has SIGNOFF PASS with every check passed or not applicable and
+none left unrun. Its notes match those of R31's report, given in the run
+record "R20 to R32: ECO 1 on the routed database of release 1.0", section What
+sign-off left out, with these differences:
+
+- Frozen: no exception. Base layers, pins, pin order, outline and clock tree
+  show no change.
+- DRC: clean on the 36 windows checked, of the die's 180. 23,733 markers in
+  13 rules that stock blocks break too were not judged.
+- Size: 39,295 logic cells against the configuration's 100,000.
+
+As in release 1.1, the RTL proof is full (8,154 of 8,154 registers) with
+``scan_en`` and ``test_mode`` at 0 and the 16 scan outputs not compared. The
+SRAMs are black boxes in DRC and LVS, and their power is Liberty's plus 3 mW
+per ``fakeregfile_128x64`` and 1 mW per ``fakeram7_64x28``, so power and IR
+drop are estimates. Glitch power is left out, IR drop is static with ideal
+supplies, SRAM paths rest on typical-only timing views, and ASAP7 has no LVS
+deck (metal traced to the cells' pins, no device extracted) and no antenna
+rules. One set of RC rules serves both corners, the ``shift`` mode's crossings
+were not searched, and fanout is not judged. ``--record`` wrote the 19
+figures without comparing them. The release run R45 wrote the same notes,
+except that its record check compared all 21 figures.
