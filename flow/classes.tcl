@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/endpoint_classes.tcl
 set stage $::env(CLASSES_STAGE)
 read_corner_stage $stage [list $setup_corner]
 set ::clock_tree_built [expr {$stage ni {7_global_place 8_scan_stitch 9_detail_place}}]

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/endpoint_classes.tcl
 read_stage 9_detail_place
 read_constraints
 estimate_parasitics -placement
