@@ -42,7 +42,7 @@ $(eval $(call pnr_stage,6_scan_swap,flow/scan/swap.tcl,$(PNR_DIR)/5_pins.odb,$(P
 $(eval $(call pnr_stage,7_global_place,flow/global_place.tcl,$(PNR_DIR)/6_scan_swap.odb $(PNR_CONSTRAINTS),$(PNR_DIR)/7_global_place.odb))
 $(eval $(call pnr_stage,8_scan_stitch,flow/scan/stitch.tcl,$(PNR_DIR)/7_global_place.odb flow/scan/clock_domains.tcl $(PNR_CONSTRAINTS),$(PNR_DIR)/8_scan_stitch.odb))
 $(eval $(call pnr_stage,9_detail_place,flow/detail_place.tcl,$(PNR_DIR)/8_scan_stitch.odb $(PNR_CONSTRAINTS),$(PNR_DIR)/9_detail_place.odb))
-$(eval $(call pnr_stage,10_reports,flow/reports.tcl,$(PNR_DIR)/9_detail_place.odb $(PNR_CONSTRAINTS),$(PNR_DIR)/reports/placement.rpt))
+$(eval $(call pnr_stage,10_reports,flow/reports.tcl,$(PNR_DIR)/9_detail_place.odb flow/endpoint_classes.tcl $(PNR_CONSTRAINTS),$(PNR_DIR)/reports/placement.rpt))
 
 floorplan: $(PNR_DIR)/5_pins.odb
 place-gpl: $(PNR_DIR)/8_scan_stitch.odb
@@ -78,7 +78,7 @@ CLASSES_STAGE ?= 9_detail_place
 CLASSES_SPEF ?=
 
 .PHONY: classes
-classes: $(PNR_DIR)/$(CLASSES_STAGE).odb
+classes: $(PNR_DIR)/$(CLASSES_STAGE).odb flow/endpoint_classes.tcl
 	@mkdir -p $(PNR_DIR)/logs
 	set -o pipefail; $(PNR_ENV) CLASSES_STAGE=$(CLASSES_STAGE) CLASSES_SPEF=$(CLASSES_SPEF) $(PNR_TOOL) flow/classes.tcl \
 	  > $(PNR_DIR)/logs/classes_$(CLASSES_STAGE).log 2>&1 || { tail -20 $(PNR_DIR)/logs/classes_$(CLASSES_STAGE).log; exit 1; }
