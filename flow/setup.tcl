@@ -446,4 +446,3 @@ proc scan_inverter {master} {
 }
 
 proc reset_sync_flop {inst} { regexp $::reset_sync_pattern [$inst getName] }
-
