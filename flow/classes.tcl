@@ -10,10 +10,12 @@ if {$::clock_tree_built} {
 }
 
 # PARASITICS
-# Routed stages read a SPEF where one is given, else the global route or the placement is estimated.
+# Routed stages read a SPEF where one is given, else the global route or the placement is estimated. The
+# tree stages route the clock nets globally, so their guides alone do not mark a routed stage.
+regexp {^(\d+)_} $stage -> stage_number
 if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
     read_spef $::env(CLASSES_SPEF)
-} elseif {[grt::have_routes]} {
+} elseif {$stage_number >= 15} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
