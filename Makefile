@@ -18,10 +18,10 @@ ECO_SIGNOFF_CONFIG := signoff/defrag_eco1.toml
 ECO2_SIGNOFF_CONFIG := signoff/defrag_eco2.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-eco-function ci-eco2-function ci-flow
+.PHONY: ci ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow
 
 ci:
-	$(MAKE) --no-print-directory -j4 ci-function ci-eco-function ci-eco2-function ci-flow
+	$(MAKE) --no-print-directory -j6 ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function -j 4
@@ -33,6 +33,16 @@ ci-eco-function: $(ECO_DESIGN)
 # The patched copy of ECO 2 is judged beside releases 1.0 and 1.1.
 ci-eco2-function: $(ECO2_DESIGN)
 	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco2-function -j 4
+
+# The 1.2 GHz grade's bench runs at 0.833 ns beside the released ones.
+ci-grade-function: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-grade-function -j 4
+
+ci-grade-flow: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory grade-place-gpl THREADS=$(THREADS)
+	$(MAKE) --no-print-directory check-floorplan $(GRADE_VARS)
+	$(MAKE) --no-print-directory grade-equivalence THREADS=$(THREADS)
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-grade-early -j $(THREADS)
 
 ci-flow:
 	$(MAKE) --no-print-directory place-gpl THREADS=$(THREADS)
@@ -56,6 +66,10 @@ signoff:
 	@md5sum $(ECO2_DIR)/pnr/final/defrag.def
 	$(MAKE) --no-print-directory eco2-signoff-run
 	$(MAKE) --no-print-directory eco2-own-checks
+	$(MAKE) --no-print-directory grade-views THREADS=$(THREADS)
+	@md5sum $(GRADE_DIR)/pnr/final/defrag.def
+	$(MAKE) --no-print-directory grade-signoff-run
+	$(MAKE) --no-print-directory grade-own-checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

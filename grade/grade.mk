@@ -96,3 +96,28 @@ grade-rearm-probe: $(GRADE_DESIGN)
 	@grep -q '^FAIL *bench' $(GRADE_PROBE_DIR)/old.log \
 	  && echo "release 1.1's RTL fails the rearm cases at $(GRADE_PERIOD_NS) ns" \
 	  || echo "release 1.1's RTL passes the rearm cases at $(GRADE_PERIOD_NS) ns: they no longer find its fault"
+
+# VIEWS, SIGN-OFF AND OWN CHECKS OF RELEASE 2.0
+GRADE_CHECKS = $(GRADE_VARS) CHECKS_DIR=$(GRADE_DIR)/checks PINS_DIR=$(GRADE_DIR)/checks/pins \
+  PINS_CASE_DIR=$(GRADE_DIR)/checks/pins-case
+
+.PHONY: grade-views grade-signoff-run grade-own-checks grade-equivalence
+
+grade-views: grade
+	$(MAKE) --no-print-directory views $(GRADE_VARS)
+
+grade-signoff-run:
+	signoff run $(GRADE_CONFIG) -j $(THREADS)
+
+grade-own-checks: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory scan-sim scan-sim-case $(GRADE_CHECKS) \
+	  SCAN_NETLIST=$(GRADE_DIR)/pnr/final/defrag.v SCAN_CHAIN_LIST=$(GRADE_DIR)/pnr/scan_chains.tsv
+	$(MAKE) --no-print-directory xcheck xcheck-case $(GRADE_CHECKS) XCHECK_FILES=$(GRADE_DIR)/files.f
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case $(GRADE_CHECKS)
+	$(MAKE) --no-print-directory targets targets-case $(GRADE_CHECKS) TARGETS_SIGNOFF=$(BUILD)/signoff/defrag_1200
+	$(MAKE) --no-print-directory check-pins check-pins-case check-pins-doc views-check views-check-case \
+	  model-check model-check-case $(GRADE_CHECKS)
+
+# The netlist of global placement, scan included, against the grade's RTL.
+grade-equivalence: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory equivalence $(GRADE_VARS) EQ_NETLIST=$(GRADE_DIR)/pnr/8_scan_stitch.v
