@@ -33,7 +33,7 @@ report_wire_length -summary -global_route
 estimate_parasitics -global_routing
 puts "global routes: [timing_figures]"
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 repair_hold $hold_margin_placed
 detailed_placement
 check_placement

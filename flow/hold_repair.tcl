@@ -23,7 +23,7 @@ foreach inst [$block getInsts] {
 # pass repairs setup first where it is missed.
 global_route -start_incremental
 if {$corner eq $setup_corner && [worst_slack max $corner] < 0} {
-    repair_timing -setup -setup_margin 0
+    repair_setup 0
 }
 repair_hold $hold_margin_routed
 detailed_placement

@@ -14,7 +14,7 @@ puts "before repair: [timing_figures]"
 
 # SETUP AT THE SLOW CORNER
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 puts "after setup repair: [timing_figures]"
 
 # HOLD IN BOTH MODES AT BOTH CORNERS

@@ -206,6 +206,20 @@ proc timing_figures {} {
     format "%s ps (TNS setup %.1f, hold %.1f)" [join $parts {, }] $tns $hold_tns
 }
 
+# Setup repair. Where the settings name a last flavour of cells, setup is repaired first without it, and
+# only paths that still miss may take it.
+proc repair_setup {margin} {
+    if {![info exists ::last_flavour_cells]} {
+        repair_timing -setup -setup_margin $margin
+        return
+    }
+    set cells [get_lib_cells $::last_flavour_cells]
+    set_dont_use $cells
+    repair_timing -setup -setup_margin $margin
+    unset_dont_use $cells
+    repair_timing -setup -setup_margin $margin
+}
+
 # Hold repair in every scene. Every cell that it adds is renamed with a prefix, so that its area can be
 # told apart later.
 proc repair_hold {margin} {
