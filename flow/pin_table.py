@@ -517,6 +517,26 @@ def document(args):
     return 0
 
 
+def shapes(args):
+    block, die = read_def(args.def_file)
+    lines = [f"# Generated from {args.source} by \"{args.command_name}\" (flow/pin_table.py shapes). Edit the script, not this file.",
+             "pin\tlayer\tx\ty\twidth\theight"]
+    for name in sorted(block.pins):
+        pin = block.pins[name]
+        if pin.supply:
+            continue
+        if len(pin.shapes) != 1:
+            sys.exit(f"{name} has {len(pin.shapes)} shapes, not one")
+        layer, (x0, y0, x1, y1) = pin.shapes[0]
+        if (x0 + x1) % 2 or (y0 + y1) % 2:
+            sys.exit(f"{name} has no centre on the database grid")
+        values = [(x0 + x1) // 2, (y0 + y1) // 2, x1 - x0, y1 - y0]
+        lines.append("\t".join([name, layer] + [microns(value, block.units) for value in values]))
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    print(f"wrote {args.output}: {len(lines) - 2} signal pins")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Pin table of the block's LEF abstract, and its check against the routed DEF.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -532,6 +552,13 @@ def main():
     compare_parser.add_argument("--def", dest="def_file", required=True)
     compare_parser.add_argument("--macro", help="macro to compare, else the DEF's design")
     compare_parser.set_defaults(run=check)
+
+    shapes_parser = commands.add_parser("shapes", help="write the signal pins' layers and shapes of a DEF as a table")
+    shapes_parser.add_argument("--def", dest="def_file", required=True)
+    shapes_parser.add_argument("--source", required=True, help="name of the layout, for the table's first line")
+    shapes_parser.add_argument("--command-name", required=True, help="command that regenerates the table")
+    shapes_parser.add_argument("--output", required=True)
+    shapes_parser.set_defaults(run=shapes)
 
     args = parser.parse_args()
     return args.run(args)
