@@ -37,7 +37,10 @@ $(eval $(call pnr_stage,1_floorplan,flow/floorplan.tcl,$(PNR_NETLIST),$(PNR_DIR)
 $(eval $(call pnr_stage,2_macros,flow/macros.tcl,$(PNR_DIR)/1_floorplan.odb,$(PNR_DIR)/2_macros.odb))
 $(eval $(call pnr_stage,3_taps,flow/taps.tcl,$(PNR_DIR)/2_macros.odb,$(PNR_DIR)/3_taps.odb))
 $(eval $(call pnr_stage,4_power_grid,flow/power_grid.tcl,$(PNR_DIR)/3_taps.odb,$(PNR_DIR)/4_power_grid.odb))
-$(eval $(call pnr_stage,5_pins,flow/pins.tcl,$(PNR_DIR)/4_power_grid.odb,$(PNR_DIR)/5_pins.odb))
+# A drop-in grade places its pins from the released layout's table instead.
+PNR_PINS_SCRIPT ?= flow/pins.tcl
+PNR_PINS_TABLE ?=
+$(eval $(call pnr_stage,5_pins,$(PNR_PINS_SCRIPT),$(PNR_DIR)/4_power_grid.odb $(PNR_PINS_TABLE),$(PNR_DIR)/5_pins.odb))
 $(eval $(call pnr_stage,6_scan_swap,flow/scan/swap.tcl,$(PNR_DIR)/5_pins.odb,$(PNR_DIR)/6_scan_swap.odb))
 $(eval $(call pnr_stage,7_global_place,flow/global_place.tcl,$(PNR_DIR)/6_scan_swap.odb $(PNR_CONSTRAINTS),$(PNR_DIR)/7_global_place.odb))
 $(eval $(call pnr_stage,8_scan_stitch,flow/scan/stitch.tcl,$(PNR_DIR)/7_global_place.odb flow/scan/clock_domains.tcl $(PNR_CONSTRAINTS),$(PNR_DIR)/8_scan_stitch.odb))

@@ -14,12 +14,18 @@ else
 SYNTH_SOURCES := $(sort $(wildcard $(SYNTH_RTL)/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard $(SYNTH_RTL)/*.sv)))
 endif
 
-# Slow corner, three thresholds. Cells come first, since the first library sets the units.
-SYNTH_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_, \
+# Slow corner, three thresholds unless a grade names fewer. Cells come first, since the first library sets
+# the units.
+SYNTH_FLAVOURS ?= RVT LVT SLVT
+SYNTH_CELL_LIBS = $(foreach vt,$(SYNTH_FLAVOURS),$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_, \
   INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
 SYNTH_MACROS := fakeregfile_128x64 fakeram7_64x28
-SYNTH_LIBS := $(SYNTH_CELL_LIBS) $(foreach macro,$(SYNTH_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
+SYNTH_LIBS = $(SYNTH_CELL_LIBS) $(foreach macro,$(SYNTH_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
+# The proof reads every flavour, since the layout may bring in any of them.
+EQ_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7)/lib/NLDM/asap7sc7p5t_, \
+  INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) $(foreach macro,$(SYNTH_MACROS),$(ASAP7)/lib/NLDM/$(macro).lib)
 SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(SYNTH_MACROS),$(ASAP7)/lef/$(macro).lef)
 
@@ -28,10 +34,11 @@ SYNTH_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)
 synth: $(SYNTH_NETLIST)
 
 # Settings that change the netlist without touching a file
+SYNTH_GRADE_SETTINGS = $(if $(CORE_PERIOD), PERIOD=$(CORE_PERIOD))$(if $(filter-out RVT LVT SLVT,$(SYNTH_FLAVOURS))$(filter-out $(SYNTH_FLAVOURS),RVT LVT SLVT), FLAVOURS=$(SYNTH_FLAVOURS))
 $(SYNTH_DIR)/settings.txt: synth-settings
 	@mkdir -p $(@D)
-	@echo 'MOVES=$(MOVES) SOURCES=$(SYNTH_SOURCES)$(if $(CORE_PERIOD), PERIOD=$(CORE_PERIOD))' | cmp -s - $@ \
-	  || echo 'MOVES=$(MOVES) SOURCES=$(SYNTH_SOURCES)$(if $(CORE_PERIOD), PERIOD=$(CORE_PERIOD))' > $@
+	@echo 'MOVES=$(MOVES) SOURCES=$(SYNTH_SOURCES)$(SYNTH_GRADE_SETTINGS)' | cmp -s - $@ \
+	  || echo 'MOVES=$(MOVES) SOURCES=$(SYNTH_SOURCES)$(SYNTH_GRADE_SETTINGS)' > $@
 
 $(SYNTH_NETLIST): tools/synth.tcl $(SYNTH_SOURCES) $(SYNTH_LIST) $(wildcard flow/constraints/*.sdc) $(SYNTH_DIR)/settings.txt
 	@test -n "$(SYNTH_SOURCES)" || { echo "no RTL in $(SYNTH_RTL)"; exit 1; }
@@ -69,12 +76,12 @@ EQ_BUDGET_S ?= 3600
 equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	gatesyn ref --top defrag $(addprefix --lib ,$(SYNTH_LIBS)) -G MOVES=$(MOVES) --remove-port scan_out \
+	gatesyn ref --top defrag $(addprefix --lib ,$(EQ_LIBS)) -G MOVES=$(MOVES) --remove-port scan_out \
 	  --threads $(THREADS) -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(SYNTH_SOURCES) \
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -30 $(EQ_DIR)/ref.log; exit 1; }
 	python3 tools/eqcheck/prepare.py --dir $(EQ_DIR) --top defrag --netlist $(EQ_NETLIST) \
 	  $(if $(wildcard $(SYNTH_DIR)/stages),--stages $(SYNTH_DIR)/stages) --drop-port scan_out \
-	  --clock core_clk --clock hclk --clock tclk --hold scan_en=0 $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  --clock core_clk --clock hclk --clock tclk --hold scan_en=0 $(addprefix --lib ,$(EQ_LIBS)) \
 	  --threads $(THREADS) --budget $(EQ_BUDGET_S)
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > out/eqcheck.txt 2>&1; \
 	  status=$$?; grep -h 'Verdict' out/eqcheck.txt || tail -20 out/eqcheck.txt; exit $$status
