@@ -1,7 +1,7 @@
 # 1.2 GHZ GRADE: SOURCES AND DESIGN FILE
 # The grade is release 1.2's function, built from synthesis at an 833 ps core period. Its RTL changes
 # apply as a patch of their own on top of release 1.2's patched copy, into a copy of its own.
-GRADE_DIR := $(BUILD)/g1200
+GRADE_DIR ?= $(BUILD)/g1200
 GRADE_SRC := $(GRADE_DIR)/src
 GRADE_PATCH := grade/rtl.patch
 GRADE_DESIGN := $(GRADE_DIR)/design.json
@@ -9,6 +9,7 @@ GRADE_PERIOD := 833
 GRADE_PERIOD_NS := 0.833
 GRADE_SETTINGS := grade/settings.tcl
 GRADE_SCHEDULE := grade/clock_schedule.tsv
+GRADE_PINS := grade/pins.tsv
 
 .PHONY: grade-src grade-force
 
@@ -44,10 +45,13 @@ grade-force:
 # Release 1.0's stage rules run in the grade's own folders with the grade's settings, schedule and period.
 GRADE_SYNTH_DIR := $(GRADE_DIR)/syn
 GRADE_SYNTH_NETLIST := $(GRADE_SYNTH_DIR)/defrag.synth.v
+# Synthesis maps to RVT and LVT, and SLVT is left to the repair of paths that LVT does not close.
+GRADE_SYNTH_FLAVOURS := RVT LVT
 GRADE_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN))
 GRADE_VARS = SYNTH_DIR=$(GRADE_SYNTH_DIR) SYNTH_SOURCES="$(GRADE_SOURCES)" PNR_DIR=$(GRADE_DIR)/pnr \
   PNR_NETLIST=$(GRADE_SYNTH_NETLIST) PNR_GRADE_SETTINGS=$(GRADE_SETTINGS) PNR_SCHEDULE=$(GRADE_SCHEDULE) \
-  CORE_PERIOD=$(GRADE_PERIOD) EQ_DIR=$(GRADE_DIR)/eq THREADS=$(THREADS)
+  CORE_PERIOD=$(GRADE_PERIOD) SYNTH_FLAVOURS="$(GRADE_SYNTH_FLAVOURS)" EQ_DIR=$(GRADE_DIR)/eq THREADS=$(THREADS) \
+  PNR_PINS_SCRIPT=flow/pins_released.tcl PNR_PINS_TABLE=$(GRADE_PINS)
 
 .PHONY: grade-synth grade-place grade-place-gpl grade-cts grade-route grade grade-classes
 
@@ -121,3 +125,12 @@ grade-own-checks: $(GRADE_DESIGN)
 # The netlist of global placement, scan included, against the grade's RTL.
 grade-equivalence: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory equivalence $(GRADE_VARS) EQ_NETLIST=$(GRADE_DIR)/pnr/8_scan_stitch.v
+
+# RELEASED PIN TABLE
+# The grade's pins are release 1.2's. The table is made again from that layout only when its pins change.
+.PHONY: grade-pins
+grade-pins:
+	@test -s $(ECO2_DIR)/pnr/final/defrag.def || { echo "release 1.2's layout is missing, run make eco2 first"; exit 1; }
+	python3 flow/pin_table.py shapes --def $(ECO2_DIR)/pnr/final/defrag.def --source "release 1.2's routed DEF" \
+	  --command-name "make grade-pins" --output $(GRADE_PINS)
+
