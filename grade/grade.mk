@@ -1,9 +1,10 @@
 # 1.2 GHZ GRADE: SOURCES AND DESIGN FILE
-# The grade is release 1.2's function, built from synthesis at an 833 ps core period. Its RTL changes
-# apply as a patch of their own on top of release 1.2's patched copy, into a copy of its own.
+# The grade is release 1.2's function, built from synthesis at an 833 ps core period. An RTL change for
+# timing would apply as a patch of its own, grade/rtl.patch, on top of release 1.2's patched copy. There
+# is none, so the copy is release 1.2's sources as they are.
 GRADE_DIR ?= $(BUILD)/g1200
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCH := grade/rtl.patch
+GRADE_PATCH := $(wildcard grade/rtl.patch)
 GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_PERIOD := 833
 GRADE_PERIOD_NS := 0.833
@@ -21,12 +22,12 @@ $(GRADE_DIR)/src.md5: $(GRADE_PATCH) $(ECO2_DIR)/src.md5 grade/grade.mk grade-fo
 # The patch may touch RTL files alone. The design file takes the grade's file list and core period, so
 # that the bench runs at 0.833 ns.
 $(GRADE_DESIGN): $(GRADE_DIR)/src.md5 $(ECO2_DESIGN)
-	@! grep -E '^(\+\+\+|---) ' $(GRADE_PATCH) | grep -vE '^(\+\+\+|---) [ab]/rtl/[a-z_]+\.sv$$' \
+	@! cat $(GRADE_PATCH) /dev/null | grep -E '^(\+\+\+|---) ' | grep -vE '^(\+\+\+|---) [ab]/rtl/[a-z_]+\.sv$$' \
 	  || { echo "$(GRADE_PATCH) touches files outside rtl/"; exit 1; }
 	rm -rf $(GRADE_SRC) $@
 	mkdir -p $(GRADE_SRC)
 	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/design.json $(GRADE_SRC)/
-	if [ -s $(GRADE_PATCH) ]; then patch -d $(GRADE_SRC) -p1 --quiet --no-backup-if-mismatch < $(GRADE_PATCH); fi
+	$(if $(GRADE_PATCH),patch -d $(GRADE_SRC) -p1 --quiet --no-backup-if-mismatch < $(GRADE_PATCH))
 	python3 -c 'import json, re, sys; \
 	  d = json.load(open(sys.argv[1])); \
 	  fix = lambda f: re.sub(r"^(rtl|tb)/", sys.argv[2] + r"/\1/", f); \
