@@ -14,6 +14,15 @@ puts "before repair: [timing_figures]"
 
 # SETUP AT THE SLOW CORNER
 repair_design
+
+# Case analysis holds the test ports, so the timer gives the nets behind them no slew, while sign-off
+# judges every pin. Ports that the settings list are freed in the functional mode for one more pass.
+if {[info exists slew_free_ports]} {
+    set_mode $main_mode
+    unset_case_analysis [get_ports $slew_free_ports]
+    repair_design
+    set_case_analysis 0 [get_ports $slew_free_ports]
+}
 repair_setup $setup_margin
 puts "after setup repair: [timing_figures]"
 
