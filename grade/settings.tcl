@@ -4,3 +4,7 @@ set last_flavour_cells {*_ASAP7_75t_SL}
 
 # PINS
 set pin_shapes grade/pins.tsv
+
+# REPAIR
+# The test ports are held at 0 in the functional mode. Their nets are repaired for slew without that.
+set slew_free_ports {test_mode scan_en}
