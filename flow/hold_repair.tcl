@@ -26,6 +26,17 @@ if {$corner eq $setup_corner && [worst_slack max $corner] < 0} {
     repair_setup 0
 }
 repair_hold $hold_margin_routed
+
+# Hold buffers placed at the fast corner can drive long wires too slowly for the slow corner, and the
+# nets behind the test ports show no slew under case analysis. Where the settings free those ports, the
+# slow pass repairs slew on the extracted wires without it, and then hold once more.
+if {$corner eq $setup_corner && [info exists slew_free_ports]} {
+    set_mode $main_mode
+    unset_case_analysis [get_ports $slew_free_ports]
+    repair_design
+    set_case_analysis 0 [get_ports $slew_free_ports]
+    repair_hold $hold_margin_routed
+}
 detailed_placement
 check_placement
 connect_supplies

@@ -16,11 +16,12 @@ puts "before repair: [timing_figures]"
 repair_design
 
 # Case analysis holds the test ports, so the timer gives the nets behind them no slew, while sign-off
-# judges every pin. Ports that the settings list are freed in the functional mode for one more pass,
-# with a slew margin for the routed wire that the placed estimate leaves out.
+# judges every pin, and the estimate leaves their wires out. Ports that the settings list are freed in the
+# functional mode, their wires estimated, and slew is repaired once more with a margin for the routes.
 if {[info exists slew_free_ports]} {
     set_mode $main_mode
     unset_case_analysis [get_ports $slew_free_ports]
+    estimate_parasitics -placement
     repair_design -slew_margin $slew_free_margin
     set_case_analysis 0 [get_ports $slew_free_ports]
 }
