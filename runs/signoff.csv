@@ -18,6 +18,25 @@ defrag,setup_slack_ns,0.037333
 defrag,synth_cells,38049
 defrag,timed_endpoints,36122
 defrag,wire_length_um,409231
+defrag_1200,bench_cycles,7287
+defrag_1200,bench_egress_gbps,614.8
+defrag_1200,bench_latency_cycles,71
+defrag_1200,bench_steady_from_ns,3651
+defrag_1200,bench_steady_to_ns,5763
+defrag_1200,cell_area_um2,7074.49
+defrag_1200,core_area_um2,17031.2
+defrag_1200,die_area_um2,17964
+defrag_1200,die_aspect,5
+defrag_1200,excepted_endpoints,242
+defrag_1200,exceptions,20
+defrag_1200,hold_slack_ns,0.01497
+defrag_1200,max_delays_ns,6.833
+defrag_1200,period_ns,0.833
+defrag_1200,power_mw,134.097
+defrag_1200,setup_slack_ns,0.025362
+defrag_1200,synth_cells,38842
+defrag_1200,timed_endpoints,36276
+defrag_1200,wire_length_um,418958
 defrag_eco1,bench_cycles,6908
 defrag_eco1,bench_egress_gbps,544.1
 defrag_eco1,bench_latency_cycles,71
