@@ -121,7 +121,8 @@ grade-own-checks: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-case $(GRADE_CHECKS)
 	$(MAKE) --no-print-directory targets targets-case $(GRADE_CHECKS) TARGETS_SIGNOFF=$(BUILD)/signoff/defrag_1200
 	$(MAKE) --no-print-directory check-pins check-pins-case check-pins-doc views-check views-check-case \
-	  model-check model-check-case $(GRADE_CHECKS)
+	  model-check-case $(GRADE_CHECKS)
+	$(MAKE) --no-print-directory model-check $(GRADE_CHECKS)
 
 # The netlist of global placement, scan included, against the grade's RTL.
 grade-equivalence: $(GRADE_DESIGN)
