@@ -379,3 +379,71 @@ ECO runs showed. Runs R33 to R46 are in the runs table.
        other, so a later spare plan should put groups among them, with
        stronger gates.
      - R35, R36
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan of the 1.2 GHz grade (release 2.0) was reviewed before any work,
+with three findings (G-1 to G-3) and minor points. The grade's runs are R47
+and later in the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - In release 1.0 the nominal mean arrival is 301.6 ps and the pointer
+       copies sit at +20 ps, so the latest ``core_clk`` sink is at 323.1 ps,
+       and ``tclk``, which reaches the core mux about 20 ps later, is at
+       343.5 ps of 350. A capture delayed by +40 ps for the reference-select
+       path would put ``tclk`` near 364 ps and fail the shift pass. The
+       largest late entry that fits is about +26 ps, not 120.
+     - serious
+     - The latest ``core_clk`` sink stays at or under about 328 ps at SS.
+       Useful skew is taken on the launch side only (the early macro
+       groups). The pointer entry is derived again from 0 ps, which the
+       copies' leaf drivers cannot reach (12 ps late on the east copy), so
+       it is +10 ps. ``tclk`` insertion is reported at the clock-tree stage
+       of every run and measured on the routed block.
+     - target script, ``tclk`` insertion in the shift pass (R48 and later)
+   * - G-2
+     - Sign-off takes ``+period_ns`` from the first clock of the design
+       file. Made the way the ECO rules make theirs, by rewriting paths
+       only, the grade's design file would keep 0.941 ns, the workload would
+       print 544.1 Gb/s against 614.4, and the crossings would never be
+       simulated at the grade's clock ratio.
+     - serious
+     - The grade's make rule writes its own design file from release 1.2's
+       patched one, with the grade's file list and ``core_clk`` period and
+       target of 0.833 ns (614.6 Gb/s).
+     - sign-off bench and throughput goal (614.8 Gb/s, R48 and later)
+   * - G-3
+     - The core is 17,031 um2. Release 1.2's function synthesizes about
+       3.4% larger than release 1.0 (54.2%), and 5% more from synthesis at
+       833 ps and restructuring reaches about 56.1%, past the floorplan
+       check's band of 56%, with the die frozen by the pins.
+     - serious
+     - The plan budgets about 6,300 um2 of cells after scan swap (54.5%),
+       measured at the first synthesis at 833 ps, and buys timing with
+       placement and Vt flavours, which cost no area in this library.
+     - floorplan check and target script (6,167.0 um2 and 53.53% in R47,
+       6,198.7 um2 and 53.71% from R49 on)
+   * - G-m
+     - The port-register tolerance is the larger of 5% of the period and
+       30 ps, 41.7 ps at 833 ps. The functional constraints wrote 941 in six
+       places. 833 ps is a 12.9% higher frequency, and the derated map read
+       of 240 ps is 29% of the new period.
+     - minor
+     - The tolerance is among the grade's targets. The six bounds take the
+       period from one variable.
+     - sign-off port skew (R48 and later)
+
+Not shown by the review, and settled by the runs: 833 ps was reached
+without an RTL change (R47: every failing endpoint of the placed tree was
+repaired by cell choice), and the SLVT share stayed near 2%. Hold buffering
+at FF stayed under 4% of cell area.

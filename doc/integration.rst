@@ -349,3 +349,52 @@ Timing. Setup at SS is +23.1 ps and hold at FF +17.2 ps (R43). The clock
 trees are unchanged: insertion delays and skews are within 0.1 ps of release
 1.1's, and the schedule errors within 0.2 ps (``make targets`` on R42's
 layout). ``make model-check`` passes on the views of release 1.2.
+
+Release 2.0 (1.2 GHz grade)
+---------------------------
+
+Release 2.0 runs ``core_clk`` at 1.2 GHz (833 ps) with release 1.2's
+function. It is a new implementation from synthesis on the same die, and it
+drops into release 1.2's place: the LEF footprint (299.70 x 59.94 um), every
+signal pin's layer, place and size, the pin order and the supply pins on M9
+are release 1.2's, and sign-off's frozen check against release 1.2's routed
+DEF finds no change to ports, pins, their order or the outline (run R55).
+Cells, placement, wires and the clock trees are new. ``make grade-views``
+writes the views into ``build/g1200/pnr/views`` by release 1.0's scripts, one
+corner a session.
+
+What differs for the chip:
+
+- Period. ``core_clk`` is 833 ps. The plain constraints of each mode and
+  corner carry it, and the block's own functional constraints take it from
+  ``CORE_PERIOD`` = 833 (one variable for the clock, the ``core_rst_n``
+  bound, both crossing bounds and the scan port bounds). The port budgets are
+  unchanged in picoseconds (demapper 380 ps, fabric 420 ps, AHB 1.0 ns), so
+  the neighbours keep their own delays and the block's share of each
+  boundary path falls by 108 ps. ``hclk`` and ``tclk`` are unchanged.
+- Liberty arcs. Every arc is new. Setup at SS is +25.4 ps and hold +15.0 ps
+  at FF and +38.5 ps at SS (R55). Port registers lie within 33.6 ps of their
+  clock's mean arrival, against 41.7 ps. ``make model-check`` fails on the
+  ``hrdata`` outputs, whose late arcs in the model are 9.2 to 9.4 ps slower
+  than the flat block at SS (4.5 ps at FF): the model errs on the safe side
+  there, with 492 ps of slack, and is within 3 ps elsewhere.
+- Schedule. The pointer copies stand at +10 ps instead of +20, and the macro
+  groups at -60 and -50 ps as before (``constraints/clock_schedule.tsv`` in
+  the views, the Skew schedule note, section 1.2 GHz grade). Insertion delay
+  at SS is 327.7 ps for ``core_clk``, 138.3 ps for ``hclk`` and 346.4 ps for
+  ``tclk`` (``make targets`` with sign-off's parasitics), so a top that
+  balances to the block must allow for ``tclk`` within 3.6 ps of 350.
+- Power. On the sustained workload at 1.2 GHz, power at TT is 134.1 mW, of
+  which 116.2 mW is the SRAMs at their Liberty power plus the scaled
+  3.39 mW per 128x64 and 1.13 mW per 64x28, and 7.5 mW the clock trees.
+  Leakage at TT is 2.13 mW with the SRAMs; the cells' own leakage is
+  0.460 mW at SS. Static IR drop is 1.56% worst (R55). These rest on
+  typical-only SRAM views and are estimates.
+- Cells. 48,531 placed cells, 7,074.5 um2, of which 2.0% are SLVT and 15.3%
+  LVT, and 3.87% of the cell area is hold buffers. The starting utilization
+  is 53.71%.
+
+The function, registers and cycle behaviour at every port are release 1.2's,
+with its two listed faults: MISMATCHES is not held while a move is armed
+again, and the compare against the switch multiframe in the bridge cycle
+(Drywall-DEFRAG interface, section Compare).

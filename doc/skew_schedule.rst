@@ -116,3 +116,50 @@ Every group meets its entry within 15 ps in both, and no member lies more
 than 10.2 ps from its entry. The unscheduled skew of ``core_clk`` is 42.5 ps
 in the flow report and 50.8 ps in ``make targets``. That of ``tclk`` in
 shift mode is 50.8 ps by the target script.
+
+1.2 GHz grade
+-------------
+
+The grade keeps its own table, ``grade/clock_schedule.tsv``, which its stages
+and target measurements read in place of the releases' table. The macro
+groups keep their offsets, for the same hold reasons, and their early clocks
+give the map and buffer reads the same extra time at 833 ps. The pointer
+entry was derived again from 0 ps, because a late pointer raises the latest
+``core_clk`` sink, which ``tclk`` follows to within 20 to 50 ps of its
+350 ps limit, and costs the paths out of the copies. At 0 ps the east copy's
+driver, fed from a leaf that already arrives after the nominal mean, stayed
+12 ps late (R48), so the entry is +10 ps, the least that every copy reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Planned
+     - Flow report
+     - ``make targets``
+     - Members (``make targets``)
+   * - Map macros
+     - -60.0
+     - -56.3
+     - -66.8
+     - -71.9 to -63.5
+   * - Buffer write clocks
+     - -50.0
+     - -49.6
+     - -55.7
+     - -59.5 to -50.5
+   * - Buffer read clocks
+     - -50.0
+     - -53.5
+     - -59.7
+     - -67.7 to -53.1
+   * - Read-pointer loop registers
+     - +10.0
+     - +13.1
+     - +10.4
+     - +5.9 to +12.0
+
+The figures are from release 2.0's layout (run R54, with sign-off R55's
+parasitics for ``make targets``, nominal mean 305.2 ps). Every group meets
+its entry within 15 ps. The latest nominal ``core_clk`` sink is at 327.7 ps
+and ``tclk``'s insertion is 346.4 ps.

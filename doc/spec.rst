@@ -332,3 +332,151 @@ to ``rtl/`` and ``models/``. The frozen RTL has ``MOVES`` = 16, passes every
 testbench run, and has 100% line and 99.6% branch coverage in the R6 sign-off
 run. From here an RTL change needs a reason from a report, a review finding
 or a failing test, and the change names it.
+
+1.2 GHz grade
+-------------
+
+Release 2.0 is a faster speed grade of the same block: ``core_clk`` at
+1.2 GHz (833 ps, 12.9% above 1.0625 GHz), with release 1.2's function on the
+same die, with the same pins in the same order. It is a new implementation
+from synthesis, so that it drops into the place of release 1.2 in the chip.
+``hclk`` (500 MHz) and ``tclk`` (250 MHz) are unchanged. Releases 1.0 to 1.2
+stay as they are and keep building.
+
+Function
+~~~~~~~~
+
+The grade's RTL is release 1.2's (release 1.0 with both ECO patches), and
+every register, port and cycle behaves as in release 1.2, so latency stays
+seven cycles and the three spare stages are not spent. What the host and the
+fabric see is given by the interface note, including the faults that are
+listed open for release 1.2. Any RTL change for timing is a patch of its own
+on top of release 1.2's patched copy. The testbench, its model and its runs
+are release 1.2's and run unchanged at 0.833 ns, where the workload gives
+4 x 128 bit / 0.833 ns = 614.6 Gb/s against the grade's 614.4.
+
+Targets
+~~~~~~~
+
+Every target of the specification holds at the new period. The port budgets
+stay in picoseconds, because the neighbours' own delays do not shrink with
+our clock, so our share of a boundary path falls by the full 108 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target
+     - 1.0625 GHz
+     - 1.2 GHz
+   * - ``core_clk`` period
+     - 941 ps
+     - 833 ps
+   * - Our share of a demapper input path (period less 380 ps)
+     - 561 ps
+     - 453 ps
+   * - Our share of a fabric output path (period less 420 ps)
+     - 521 ps
+     - 413 ps
+   * - Port registers against their clock's mean arrival (larger of 5% of
+       the period and 30 ps)
+     - 47.1 ps
+     - 41.7 ps
+   * - SRAM power for IR drop, per 128x64 and per 64x28 (scaled with the
+       clock)
+     - 3 and 1 mW
+     - 3.39 and 1.13 mW
+   * - Throughput, four 128-bit blocks a cycle
+     - 544 Gb/s
+     - 614.4 Gb/s
+
+Setup uncertainty (28 ps), hold uncertainty (8 ps), 5% OCV, insertion delay
+(350 ps), unscheduled skew (80 ps), the schedule's 120 ps and 15 ps, hold
+buffers (10% of cell area), SLVT (32% of cells), IR drop (3% per rail) and
+the 53% starting utilization are those of the releases at 1.0625 GHz.
+
+Every bound of the functional constraints that is one ``core_clk`` period
+(the clock, the ``core_rst_n`` input, both crossing bounds, ``scan_in`` and
+``scan_out``) takes the period from one variable, ``core_period``, which is
+941 ps unless the grade's ``CORE_PERIOD`` of 833 is given. The two-flop
+synchronizers into ``core_clk`` get 108 ps less to settle, and their two
+stages stay adjacent. The crossing schemes and the register port are
+unchanged.
+
+Timing budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates of the long paths above do not change with the clock. What is
+left at 833 ps before placement and wire detours:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Estimate
+     - Left at 833 ps
+   * - Write row
+     - 501 ps
+     - 332 ps
+   * - Map output to the held-word register
+     - 282 ps
+     - 551 ps
+   * - Pointer loop
+     - 312 ps
+     - 521 ps
+   * - Buffer read to E1
+     - 331 ps
+     - 502 ps
+   * - E1 to E2 across a half
+     - 459 ps
+     - 374 ps
+   * - Demapper inputs
+     - 492 ps
+     - 341 ps
+   * - Fabric outputs
+     - 564 ps
+     - 269 ps
+
+The fabric outputs and the write row are the tightest. Release 1.0 closed at
++37.3 ps and release 1.1 at +22.6 ps, so their worst paths took 905 to 920 ps
+and had to lose 70 to 90 ps. The two known limiters were control paths: the
+reference-lane select into the pointer's lane-skew registers (release 1.0)
+and the alignment window check into each context's next state (release 1.1,
+94 ps of it ECO 1's patched cells and tap buffer, which do not recur in a
+new synthesis).
+
+Test clock
+~~~~~~~~~~
+
+``tclk`` enters on the west edge and reaches the core clock mux at the
+middle of the north edge 20 to 50 ps after ``core_clk`` does, so the latest
+``core_clk`` sink sets ``tclk``'s insertion delay. In release 1.0 that was a
+pointer copy at +20 ps, and ``tclk`` reached 343.5 of its 350 ps. The grade
+keeps the latest ``core_clk`` sink at or under about 328 ps at SS: useful skew
+is taken on the launch side (early macro groups fed from the taps), and the
+pointer entry is derived again from 0 ps. The copies' drivers, fed from their
+leaves, reach no less than +10 ps, which is the grade's entry (Skew schedule
+note, section 1.2 GHz grade). ``tclk`` insertion is reported at
+the clock-tree stage of every run (on placed wires) and again on the routed
+wires.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The die and core are frozen (core 17,031 um2). The grade's cells after scan
+swap are budgeted at about 6,300 um2, 54.5% with the 2,949 um2 of macros,
+against release 1.0's 6,080 um2 and 53.02%. Vt flavours cost no area in this
+library, so timing is bought in placement and with faster cells on the
+critical cones. Synthesis maps to RVT and LVT. Setup repair in the layout
+runs first without SLVT, and only the paths that RVT and LVT leave short may
+then take SLVT, whose share is reported with the leakage at every run and
+held to the 32% limit. The floorplan check keeps its band of 1 point under
+and 3 over the 53% starting utilization.
+
+Pins
+~~~~
+
+Every signal pin has release 1.2's layer, place and size. The grade's pin
+stage places them from a table generated from release 1.2's routed DEF, and
+sign-off compares ports, pins, their order and the outline with that DEF.

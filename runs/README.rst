@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack is at SS with 5% OCV and
 the constraints of the func mode, in ps, and "ideal" means ideal clocks before
 the tree. R20 to R32 are runs of ECO 1, whose "(flow)" figures are the
-layout tool's after its repair stages, and R34 and later are runs of ECO 2,
+layout tool's after its repair stages, R34 to R46 are runs of ECO 2 and R47 and later of the 1.2 GHz grade,
 whose figures are the layout tool's unless sign-off is named. A record of each run that decided something stands beside this table.
 
 .. list-table::
@@ -430,6 +430,69 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - 0
      - 0
      - DEF MD5 e20bae19..., 31fa194b..., 9cba70dc... as R16, R31, R42; 4,113 s
+   * - R47
+     - c1971d4, 1.2 GHz grade baseline: ``make grade-place grade-cts``, classes
+     - repair stage (placed, tree built)
+     - +24.2 (ideal); -91.5 before repair (13 endpoints, 5 classes); +31.2 after
+     - -558.1 before repair; 0 after
+     - +11.0 (placed, FF)
+     - not run
+     - not run
+     - 38,790 synthesized; 6,167.0 um2 after scan swap, 53.53%; 46,613 cells
+   * - R48
+     - fa3f9cf with the pointer at +10 (first at 0: schedule stage stopped), ``make grade``, sign-off
+     - GDS, sign-off: FAIL frozen (421 pins moved)
+     - +50.6 (sign-off)
+     - 0
+     - +18.2
+     - 0
+     - 0
+     - 48,537 cells; SLVT 10.4%; hold buffers 3.72%
+   * - R49
+     - bf4cc01, pins from release 1.2, RVT and LVT synthesis, SLVT last; sign-off
+     - GDS, sign-off: FAIL electrical (7 pins at 367 ps)
+     - +23.6 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 48,631 cells; SLVT 2.0%; 53.71% start
+   * - R50
+     - 3119b8e, test ports freed for a slew repair; sign-off stopped
+     - GDS, sign-off: FAIL electrical (7 pins at 369 ps)
+     - +34.8
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 48,478 cells; SLVT 2.1%
+   * - R51, R52
+     - 3f12469, the freed repair with a 30% margin; R52 its sign-off, stopped
+     - GDS, sign-off: FAIL electrical (8 pins, 511 ps worst)
+     - +26.4
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 48,542 cells; SLVT 2.2%
+   * - R53
+     - c3e0c97 in ``build/g1200x``, freed nets estimated, slew repaired in the slow hold pass; sign-off
+     - GDS, sign-off: all but record pass
+     - +25.4 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - DEF MD5 faaddca1...
+   * - R54, R55
+     - c3e0c97, ``make grade``; R55 ``signoff run signoff/defrag_1200.toml --record``, own checks
+     - GDS, views, SIGNOFF PASS defrag_1200 (29 checks, 973 s); own checks pass but model-check
+     - +25.4 (sign-off)
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - DEF MD5 faaddca1... as R53; 48,531 cells, 7,074.5 um2; SLVT 2.0%; hold buffers 3.87%
 
 Records
 -------
@@ -454,3 +517,8 @@ Records
 - R33 to R46 (``r33_r46_eco2.rst``) cover the release run of 1.1, the path
   that limits it, and ECO 2 in the metal layers: how the rewiring is found,
   the spare cells used and left, and the sign-off and release of 1.2.
+- R47 to R57 (``r47_r57_grade.rst``) cover the 1.2 GHz grade: the baseline by
+  class, the pointer entry, the released pin table, SLVT as the last resort,
+  the slew of the test nets and of a fast-corner hold buffer, and the sign-off
+  and release of 2.0.
+

@@ -8,9 +8,11 @@ the far end bridges a live client into new tributary slots, the block aligns
 the new copy on the old one, compares them, and at the multiframe named in the
 resize overhead takes the client from the new slots, so the fabric sees the
 client on the same logical slots before and after. It is hardened flat as one
-level, `defrag`, in ASAP7 at 1.0625 GHz, with 16 SRAM macros.
+level, `defrag`, in ASAP7 with 16 SRAM macros, at 1.0625 GHz (releases 1.0
+to 1.2) and at 1.2 GHz (release 2.0, a speed grade of release 1.2 in the same
+place on the chip).
 
-![Routed layout of release 1.2](doc/images/defrag_eco2_routed.png)
+![Routed layout of release 2.0](doc/images/defrag_1200_routed.png)
 
 ## Releases
 
@@ -23,10 +25,16 @@ level, `defrag`, in ASAP7 at 1.0625 GHz, with 16 SRAM macros.
   is ARMED or BRIDGED, a change made in the metal layers with 24 spare cells.
   It was signed off in R43 on R42's layout and released with SIGNOFF PASS in
   R45.
-- **Release 2.0**, the 1.2 GHz grade, is in work.
+- **Release 2.0 (1.2 GHz grade)** runs `core_clk` at 833 ps with release
+  1.2's function, synthesized and laid out again on the same die with
+  release 1.2's pins. Its layout is R54's (commit c3e0c97, routed DEF MD5
+  faaddca1803f47255c287ad5c11d0ec8), signed off with SIGNOFF PASS in R55. No
+  RTL change was needed. One own check, the timing model's check, fails on
+  the `hrdata` outputs and is listed open.
 
-`make signoff` from a clean checkout of fd5f5b2 rebuilt the three releases
-with their recorded routed DEF checksums (R46). Each release note gives the
+`make signoff` from a clean checkout of fd5f5b2 rebuilt releases 1.0 to 1.2
+with their recorded routed DEF checksums (R46); from release 2.0 on it builds
+the grade as well. Each release note gives the
 release's runs, figures, spare cells, open items, limiting path and what
 sign-off left out (for ECO 1, see the release note Release 1.1 (ECO 1)). The
 Integration notes cover the hand-off views.
@@ -35,29 +43,34 @@ Integration notes cover the hand-off views.
 
 Release 1.0's figures are from sign-off R16 and `make targets` on it (commit
 f91e2d7, whose layout release 1.0 carries). Release 1.1's are from R31 (commit
-d17ebdf) and release 1.2's from R43 (layout of R42). Later commits changed no
-result.
+d17ebdf), release 1.2's from R43 (layout of R42), and release 2.0's from
+sign-off R55 and `make targets` on R54's layout (commit c3e0c97). Release
+2.0's period, throughput bar and SRAM power are those of the 1.2 GHz grade.
 
-| Target (the specification's) | Limit | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|---|
-| Setup at SS, every mode (`core_clk` 941 ps) | >= 0 | +37.3 ps | +22.6 ps | +23.1 ps |
-| Hold at FF and SS, both modes | >= 0 | +17.2, +48.8 ps | +17.2, +48.9 ps | same |
-| Throughput | >= 544 Gb/s | 544.1 Gb/s | same | same |
-| Latency apart from alignment delay | <= 10 cycles | 7 cycles (71 at D = 64) | same | same |
-| Insertion delay, core_clk, hclk, tclk | <= 350 ps | 323.1, 145.2, 343.5 ps | 323.7, 145.5, 344.1 ps | 323.8, 145.5, 344.2 ps |
-| Unscheduled skew, same order | <= 80 ps | 50.8, 1.8, 50.8 ps | 52.8, 2.1, 52.8 ps | same |
-| Schedule error (maps, write, read, pointer) | within 15 ps | -6.3, -5.1, -6.5, -0.1 ps | -7.0, -5.2, -6.6, -0.5 ps | -7.2, -5.2, -6.6, -0.7 ps |
-| Hold buffers | < 10% of cell area | 3.41% (3,374 cells, 237.0 um2) | 3.35% | same |
-| SLVT share | <= 32% of cells | 4.27% | 4.37% | same |
-| Static IR drop per rail (estimate) | <= 3% | VDD 1.33%, VSS 1.38% | same | VSS 1.38% worst |
-| Starting utilization | 53% | 53.02% | | |
-| Size | about 50,000 instances placed | 47,236 placed cells (38,049 after synthesis, MOVES = 16) | 48,356 | same |
-| Cells added, removed | the ECO's goals | | 1,492 (929 to 1,766), 372 (at most 761) | 0, 0 (none resized or moved) |
-| Nets rerouted | the ECO's goals | | 3,635 (at most 3,716) | 279 (at most 370) |
-| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond the stock ones on the 36 windows checked of 180, LVS clean as traced to cell pins | same | same |
-| Outline | 5:1, frozen | die 299.70 x 59.94 um (5.00:1, 17,964 um2), core 297.54 x 57.24 um | unchanged | unchanged |
+| Target (the specification's) | Limit | 1.0 | 1.1 | 1.2 | 2.0 (1.2 GHz) |
+|---|---|---|---|---|---|
+| Setup at SS, every mode (`core_clk` 941 ps; 833 ps for 2.0) | >= 0 | +37.3 ps | +22.6 ps | +23.1 ps | +25.4 ps |
+| Hold at FF and SS, both modes | >= 0 | +17.2, +48.8 ps | +17.2, +48.9 ps | same | +15.0, +38.5 ps |
+| Port registers against their clock's mean | 47.1 ps; 41.7 ps for 2.0 | | | | 33.6 ps |
+| Throughput | >= 544 Gb/s; 614.4 for 2.0 | 544.1 Gb/s | same | same | 614.8 Gb/s |
+| Latency apart from alignment delay | <= 10 cycles | 7 cycles (71 at D = 64) | same | same | same |
+| Insertion delay, core_clk, hclk, tclk | <= 350 ps | 323.1, 145.2, 343.5 ps | 323.7, 145.5, 344.1 ps | 323.8, 145.5, 344.2 ps | 327.7, 138.3, 346.4 ps |
+| Unscheduled skew, same order | <= 80 ps | 50.8, 1.8, 50.8 ps | 52.8, 2.1, 52.8 ps | same | 53.9, 1.8, 53.9 ps |
+| Schedule error (maps, write, read, pointer) | within 15 ps | -6.3, -5.1, -6.5, -0.1 ps | -7.0, -5.2, -6.6, -0.5 ps | -7.2, -5.2, -6.6, -0.7 ps | -6.8, -5.7, -9.7, +0.4 ps (pointer at +10) |
+| Hold buffers | < 10% of cell area | 3.41% (3,374 cells, 237.0 um2) | 3.35% | same | 3.87% (3,889 cells, 273.5 um2) |
+| SLVT share | <= 32% of cells | 4.27% | 4.37% | same | 2.00% (LVT 15.3%; cells leak 0.460 mW at SS) |
+| Static IR drop per rail (estimate) | <= 3% | VDD 1.33%, VSS 1.38% | same | VSS 1.38% worst | 1.56% worst |
+| Starting utilization | 53% | 53.02% | | | 53.71% |
+| Size | about 50,000 instances placed | 47,236 placed cells (38,049 after synthesis, MOVES = 16) | 48,356 | same | 48,531 (38,842) |
+| Cells added, removed | the ECO's goals | | 1,492 (929 to 1,766), 372 (at most 761) | 0, 0 (none resized or moved) | new layout |
+| Nets rerouted | the ECO's goals | | 3,635 (at most 3,716) | 279 (at most 370) | new layout |
+| Pins, order, outline | frozen | | unchanged | unchanged | release 1.2's, 0 changes |
+| Routing, DRC, LVS | clean | 0 router markers, 0 DRC markers beyond the stock ones on the 36 windows checked of 180, LVS clean as traced to cell pins | same | same | same |
+| Outline | 5:1, frozen | die 299.70 x 59.94 um (5.00:1, 17,964 um2), core 297.54 x 57.24 um | unchanged | unchanged | unchanged |
 
-Power on the workload is 118.9 mW at TT (sign-off R16), of which 103 mW is the
+Release 2.0's power on the workload at 1.2 GHz is 134.1 mW at TT (R55), of
+which 116.2 mW is the SRAMs with the scaled per-macro figures. Power on the
+workload is 118.9 mW at TT (sign-off R16) for release 1.0, of which 103 mW is the
 SRAMs' Liberty power plus the specification's per-macro figures. The SRAM
 views are typical-only models, so timing through the macros, power and IR drop
 are estimates.
@@ -72,12 +85,16 @@ Closed:
   report, a review or a failing test.
 - Releases 1.0, 1.1 and 1.2, each with SIGNOFF PASS of its release run, its
   hand-off views and every own check passing (R46).
+- Release 2.0 (1.2 GHz grade): SIGNOFF PASS (R55), its hand-off views, and
+  every own check but the model check. See the release note Release 2.0
+  (1.2 GHz grade).
 
 Open (finding IDs are those of the Drywall-DEFRAG design review):
 
 - Release 1.0's RTL proof leaves three compare points of the move controller
   on 20,000 random cycles (R18).
-- `make model-check` fails on release 1.0's `hresp` arc and passes from 1.1 on.
+- `make model-check` fails on release 1.0's `hresp` arc and passes on 1.1
+  and 1.2.
 - The spare flops have no scan input (E1-R6).
 - MISMATCHES may count compares of reads made in the three cycles before an
   ARM (E2-S1).
@@ -88,7 +105,12 @@ Open (finding IDs are those of the Drywall-DEFRAG design review):
   signatures, with sign-off's equivalence check as the proof.
 - ECO 2's repair stage only checks each corner and has no spare-buffer repair.
 - The move controller's spare groups keep 42 gates and 12 flops after ECO 2.
-- tclk's insertion delay is 344.2 ps against 350 ps (R43).
+- tclk's insertion delay is 344.2 ps against 350 ps (R43), and 346.4 ps in
+  release 2.0, whose clock-tree stage reads it over 350 on placed wires.
+- Release 2.0's timing model puts the late arcs of the 32 `hrdata` outputs
+  9.2 to 9.4 ps after the flat block at SS, against the model check's 3 ps
+  (listed in `signoff/pending`; the cause is not found).
+- Release 2.0 has no spare cells for a later metal-only change.
 - Placed cells are under the specification's about 50,000, and scan chains
   are balanced only within each clock.
 - Sign-off leaves out glitch power, the shift mode's crossings, antenna rules
@@ -103,8 +125,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs, side by side, the sign-off command on the RTL and testbench of
 release 1.0 (`signoff run signoff/defrag.toml --only
 lock,design,bench,coverage,mutants`), the same on the patched copies of ECO
-1 (`signoff/defrag_eco1.toml`) and ECO 2 (`signoff/defrag_eco2.toml`), and
-the flow through global placement with
+1 (`signoff/defrag_eco1.toml`) and ECO 2 (`signoff/defrag_eco2.toml`) and on
+the 1.2 GHz grade at 0.833 ns (`signoff/defrag_1200.toml`), and, for release
+1.0 and for the grade, the flow through global placement with
 scan stitched, the floorplan and scan check, the equivalence proof of the
 stitched netlist against the RTL, and `signoff run --early` on the placed
 design. `make signoff` rebuilds release 1.0 from a clean checkout to GDS,
@@ -113,14 +136,20 @@ checks (scan shift simulation, four-state reset check, target measurements,
 pin, constraint and model checks), then builds ECO 1 on that database, signs
 it off and runs the same own checks on it, with `make model-check` and the
 check of the generated frozen list, and then does the same for ECO 2 on ECO
-1's database. It prints each release's routed DEF checksum. The whole run
-took 69 minutes on 8 threads from a clean checkout of fd5f5b2 (R46, with the
-release run R45 beside it), and `make ci` about 11 minutes.
+1's database, and last builds the 1.2 GHz grade from synthesis, signs it off
+and runs release 1.0's own checks on it, the model check last. It prints each
+release's routed DEF checksum. For releases 1.0 to 1.2 the whole run took 69
+minutes on 8 threads from a clean checkout of fd5f5b2 (R46); the run with the
+grade is R57 in the runs table. The grade alone (`make grade`) takes about
+six minutes to GDS on 8 threads and its sign-off about 16.
 Targets of their own: `make synth`, `make place`, `make final`, `make
 views`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco2`,
 `make eco2-views`, `make eco2-own-checks`, `make eco2-limit-path`, `make
 eco2-bench-record` (release 1.2's bench on release 1.1's RTL and the pending
-runs, expected to fail), `make scan-sim`, `make xcheck`, `make targets`, `make
+runs, expected to fail), `make grade`, `make grade-views`, `make
+grade-own-checks`, `make grade-classes` (failing endpoints by class, threshold
+shares and leakage at a stage), `make grade-rearm-probe` (the rearm cases on
+release 1.1's RTL at 0.833 ns), `make grade-pins`, `make scan-sim`, `make xcheck`, `make targets`, `make
 check-pins`, `make views-check`, `make model-check`, `make
 compare-extraction`.
 
@@ -137,12 +166,13 @@ OpenROAD and KLayout draw the pictures and merge the GDS. Build results go to
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, in `rtl/files.f` order |
 | `eco/` | Patches of ECO 1 and ECO 2 to the RTL and testbench, and their make rules |
+| `grade/` | The 1.2 GHz grade: make rules, settings, schedule table, release 1.2's pin table |
 | `models/` | Simulation models of the two macros |
 | `tb/` | Self-checking testbench and reference model |
 | `tests/` | Scan shift and four-state benches, and each own check's bad inputs |
 | `flow/` | Constraints (`flow/constraints/`), layout scripts, ECO stages (`flow/eco/`, `flow/eco2/`), own checks |
 | `tools/` | Everything that names the team's tools: make includes, synthesis script, equivalence job |
-| `signoff/` | Sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | Sign-off configurations of each release, the specification's limits (1.0625 GHz and 1.2 GHz) and the pending list |
 | `doc/` | Specification, notes, design review, routed pictures (`doc/images/`) |
-| `doc/release_1.0.rst`, `doc/release_1.1.rst`, `doc/release_1.2.rst` | Release notes Release 1.0, Release 1.1 (ECO 1) and Release 1.2 (ECO 2) |
+| `doc/release_1.0.rst`, `doc/release_1.1.rst`, `doc/release_1.2.rst`, `doc/release_2.0.rst` | Release notes Release 1.0, Release 1.1 (ECO 1), Release 1.2 (ECO 2) and Release 2.0 (1.2 GHz grade) |
 | `runs/` | Table of runs and a record of each run that decided something |
