@@ -1,7 +1,7 @@
 Release 2.0 (1.2 GHz grade)
 ===========================
 
-Release 2.0 is the 1.2 GHz speed grade of the block: ``core_clk`` at 833 ps
+Release 2.0 is commit 3e12110, the 1.2 GHz speed grade of the block: ``core_clk`` at 833 ps
 with release 1.2's function, built again from synthesis on the same die, with
 release 1.2's pins in the same places and order, so that it drops into
 release 1.2's place in the chip. The grade is specified in the Drywall-DEFRAG
@@ -37,6 +37,16 @@ Sign-off
      - ``signoff run signoff/defrag_1200.toml --record``, own checks
      - SIGNOFF PASS with 29 checks in 973 s. Every own check passed but the
        model check (see Open items).
+   * - R56
+     - 3e12110
+     - ``signoff run signoff/defrag_1200.toml --release``
+     - SIGNOFF PASS with 30 checks, 1,396 s on 6 threads beside R57
+   * - R57
+     - 3e12110
+     - ``make signoff THREADS=8`` in a clean clone with an empty home folder
+     - SIGNOFF PASS for releases 1.0, 1.1, 1.2 and 2.0 with their recorded
+       routed DEF MD5s, every own check passed but 2.0's model check, 99
+       minutes on 8 threads
 
 The runs of the grade and what each decided are in the runs table (R47 to
 R57), with the diagnosis in the record of R47 to R57.
@@ -157,9 +167,8 @@ Closed
 - Releases 1.0, 1.1 and 1.2 still build with routed DEF MD5s
   e20bae193477a96a7dac9216889d6342, 31fa194b987f5e14227581ec568876b7 and
   9cba70dca755ad84ba1a3e6cdb8e217b after the grade's changes to the shared
-  scripts: a clean clone of 3119b8e rebuilt all three, and the later changes
-  act only under the grade's settings. ``make signoff`` from the release
-  commit rebuilds them again (runs table, R57).
+  scripts: ``make signoff`` from a clean clone of the release commit rebuilt
+  all three with those checksums (R57).
 
 Open items
 ----------

@@ -493,6 +493,24 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - 0
      - 0
      - DEF MD5 faaddca1... as R53; 48,531 cells, 7,074.5 um2; SLVT 2.0%; hold buffers 3.87%
+   * - R56
+     - 3e12110, ``signoff run signoff/defrag_1200.toml --release``; SIGNOFF PASS
+     - release run of 2.0
+     - +25.4
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 30 checks, record 21 of 21; 1,396 s on 6 threads beside R57
+   * - R57
+     - 3e12110, ``make signoff`` in a clean clone with an empty home; SIGNOFF PASS for all four
+     - GDS, views, sign-off and own checks of releases 1.0, 1.1, 1.2 and 2.0
+     - +25.4 (2.0)
+     - 0
+     - +15.0 (2.0)
+     - 0
+     - 0
+     - DEF MD5 e20bae19..., 31fa194b..., 9cba70dc..., faaddca1...; every own check passed but 2.0's model check (listed), so make ended with exit 2 after 5,936 s
 
 Records
 -------

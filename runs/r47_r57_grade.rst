@@ -201,8 +201,29 @@ than the flat block at SS. The error is on the safe side, the outputs have
 Release (R56, R57)
 ------------------
 
-See the runs table for the release run and ``make signoff`` from a clean
-checkout.
+Release 2.0 is commit 3e12110. ``signoff run signoff/defrag_1200.toml
+--release`` on it (R56) ended::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  mutants      2 of 2 items passed, 1389 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS defrag_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 1,396 s on 6 threads, beside R57. ``make signoff THREADS=8`` in a clean
+clone of 3e12110 with an empty home folder (R57) printed the routed DEF
+MD5s::
+
+    e20bae193477a96a7dac9216889d6342  build/pnr/final/defrag.def
+    31fa194b987f5e14227581ec568876b7  build/eco1/pnr/final/defrag.def
+    9cba70dca755ad84ba1a3e6cdb8e217b  build/eco2/pnr/final/defrag.def
+    faaddca1803f47255c287ad5c11d0ec8  build/g1200/pnr/final/defrag.def
+
+with SIGNOFF PASS for each (28, 29, 29 and 29 checks; the lock check does not
+apply in a clone without the lock folder). Every own check passed on every
+release, each case refused its bad input, and the grade's model check failed
+as listed, so make ended with exit 2 after 5,936 s (99 minutes). The CI run
+of ``.ci/run`` on a clean clone of 3e12110 with an empty home passed in
+1,023 s, on the same machine while R57 ran.
 
 What was not done
 -----------------

@@ -25,16 +25,15 @@ place on the chip).
   is ARMED or BRIDGED, a change made in the metal layers with 24 spare cells.
   It was signed off in R43 on R42's layout and released with SIGNOFF PASS in
   R45.
-- **Release 2.0 (1.2 GHz grade)** runs `core_clk` at 833 ps with release
-  1.2's function, synthesized and laid out again on the same die with
-  release 1.2's pins. Its layout is R54's (commit c3e0c97, routed DEF MD5
-  faaddca1803f47255c287ad5c11d0ec8), signed off with SIGNOFF PASS in R55. No
-  RTL change was needed. One own check, the timing model's check, fails on
-  the `hrdata` outputs and is listed open.
+- **Release 2.0 (1.2 GHz grade)** is commit 3e12110. It runs `core_clk` at
+  833 ps with release 1.2's function, synthesized and laid out again on the
+  same die with release 1.2's pins. Its layout is R54's (routed DEF MD5
+  faaddca1803f47255c287ad5c11d0ec8), signed off in R55 and released with
+  SIGNOFF PASS in R56. No RTL change was needed. One own check, the timing
+  model's check, fails on the `hrdata` outputs and is listed open.
 
-`make signoff` from a clean checkout of fd5f5b2 rebuilt releases 1.0 to 1.2
-with their recorded routed DEF checksums (R46); from release 2.0 on it builds
-the grade as well. Each release note gives the
+`make signoff` from a clean checkout of 3e12110 rebuilt the four releases
+with their recorded routed DEF checksums and SIGNOFF PASS for each (R57). Each release note gives the
 release's runs, figures, spare cells, open items, limiting path and what
 sign-off left out (for ECO 1, see the release note Release 1.1 (ECO 1)). The
 Integration notes cover the hand-off views.
@@ -84,7 +83,7 @@ Closed:
 - RTL frozen at commit 8805c74. A later RTL change needs a reason from a
   report, a review or a failing test.
 - Releases 1.0, 1.1 and 1.2, each with SIGNOFF PASS of its release run, its
-  hand-off views and every own check passing (R46).
+  hand-off views and every own check passing (R46, and again in R57).
 - Release 2.0 (1.2 GHz grade): SIGNOFF PASS (R55), its hand-off views, and
   every own check but the model check. See the release note Release 2.0
   (1.2 GHz grade).
@@ -138,9 +137,11 @@ it off and runs the same own checks on it, with `make model-check` and the
 check of the generated frozen list, and then does the same for ECO 2 on ECO
 1's database, and last builds the 1.2 GHz grade from synthesis, signs it off
 and runs release 1.0's own checks on it, the model check last. It prints each
-release's routed DEF checksum. For releases 1.0 to 1.2 the whole run took 69
-minutes on 8 threads from a clean checkout of fd5f5b2 (R46); the run with the
-grade is R57 in the runs table. The grade alone (`make grade`) takes about
+release's routed DEF checksum. For releases 1.0 to 2.0 the whole run took 99
+minutes on 8 threads from a clean checkout of 3e12110 (R57) and ended with
+exit 2 on the grade's model check, which is listed open. `make ci` passed in
+17 minutes on a clean checkout of 3e12110, on a machine shared with R57. The
+grade alone (`make grade`) takes about
 six minutes to GDS on 8 threads and its sign-off about 16.
 Targets of their own: `make synth`, `make place`, `make final`, `make
 views`, `make eco`, `make eco-views`, `make eco-own-checks`, `make eco2`,
