@@ -223,7 +223,8 @@ apply in a clone without the lock folder). Every own check passed on every
 release, each case refused its bad input, and the grade's model check failed
 as listed, so make ended with exit 2 after 5,936 s (99 minutes). The CI run
 of ``.ci/run`` on a clean clone of 3e12110 with an empty home passed in
-1,023 s, on the same machine while R57 ran.
+1,023 s, on the same machine while R57 ran, and on d0b5207 (documents only
+since 3e12110) in 697 s with the machine to itself.
 
 What was not done
 -----------------

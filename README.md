@@ -140,7 +140,8 @@ and runs release 1.0's own checks on it, the model check last. It prints each
 release's routed DEF checksum. For releases 1.0 to 2.0 the whole run took 99
 minutes on 8 threads from a clean checkout of 3e12110 (R57) and ended with
 exit 2 on the grade's model check, which is listed open. `make ci` passed in
-17 minutes on a clean checkout of 3e12110, on a machine shared with R57. The
+697 s (12 minutes) through `.ci/run` on a clean checkout of d0b5207 with an
+empty home folder, and in 17 minutes on 3e12110 beside R57. The
 grade alone (`make grade`) takes about
 six minutes to GDS on 8 threads and its sign-off about 16.
 Targets of their own: `make synth`, `make place`, `make final`, `make
