@@ -82,13 +82,15 @@ TARGETS_PARASITICS = $(wildcard $(TARGETS_SIGNOFF)/parasitics/*.spef)
 TARGETS_SPEF ?= $(if $(filter %/final/defrag.odb,$(TARGETS_LAYOUT)),$(firstword $(filter %slow.spef %SS.spef %ss.spef,$(TARGETS_PARASITICS))))
 TARGETS_DIR = $(CHECKS_DIR)/targets
 TARGETS_CASE_DIR = $(CHECKS_DIR)/targets-case
+# The clock-tree stage is judged on placed wires, as the flow estimates them there.
+TARGETS_ESTIMATE ?=
 TARGETS_ENV = FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(TARGETS_DIR) TARGET_START=$(TARGETS_START) CLOCK_SCHEDULE=$(PNR_SCHEDULE) \
-  GRADE_SETTINGS="$(PNR_GRADE_SETTINGS)" CORE_PERIOD=$(CORE_PERIOD)
+  GRADE_SETTINGS="$(PNR_GRADE_SETTINGS)" CORE_PERIOD=$(CORE_PERIOD) TARGET_ESTIMATE=$(TARGETS_ESTIMATE)
 TARGETS_FUNC = $(TARGETS_ENV) TARGET_MODE=func SDC=flow/constraints/defrag_func.sdc
 TARGETS_SHIFT = $(TARGETS_ENV) TARGET_MODE=shift SDC=flow/constraints/defrag_shift.sdc
 TARGETS_TOOL = laypnr -threads $(THREADS) -no_splash -exit
 TARGETS_LINES = ^(TARGET|SCHEDULE|NOTE)|targets missed|missing input|unknown mode|all targets met
-TARGETS_COUNT = 13
+TARGETS_COUNT = 14
 # A release may tighten limits in a file of its own.
 TARGETS_LIMITS ?=
 

@@ -108,12 +108,16 @@ $(eval $(call pnr_stage,14_repair,flow/repair.tcl,$(PNR_DIR)/13_test_clock.odb $
 $(eval $(call pnr_stage,15_global_route,flow/global_route.tcl,$(PNR_DIR)/14_repair.odb $(PNR_TIMED),$(PNR_DIR)/15_global_route.odb))
 $(eval $(call pnr_stage,16_detail_route,flow/detail_route.tcl,$(PNR_DIR)/15_global_route.odb $(PNR_TIMED),$(PNR_DIR)/16_detail_route.odb))
 $(eval $(call pnr_stage,17_test_clock_trim,flow/test_clock_trim.tcl,$(PNR_DIR)/16_detail_route.odb flow/scan/clock_domains.tcl $(PNR_TIMED),$(PNR_DIR)/17_test_clock_trim.odb))
-$(eval $(call pnr_stage,18_hold_FF,flow/hold_repair.tcl,$(PNR_DIR)/17_test_clock_trim.odb $(PNR_TIMED),$(PNR_DIR)/18_hold_FF.odb))
+# A release may return cells to a slower threshold on the routed wires before the hold passes.
+PNR_HOLD_INPUT ?= 17_test_clock_trim
+$(eval $(call pnr_stage,17_recovery,flow/vt_recovery.tcl,$(PNR_DIR)/17_test_clock_trim.odb $(PNR_TIMED),$(PNR_DIR)/17_recovery.odb))
+$(eval $(call pnr_stage,18_hold_FF,flow/hold_repair.tcl,$(PNR_DIR)/$(PNR_HOLD_INPUT).odb $(PNR_TIMED),$(PNR_DIR)/18_hold_FF.odb))
 $(eval $(call pnr_stage,19_hold_SS,flow/hold_repair.tcl,$(PNR_DIR)/18_hold_FF.odb $(PNR_TIMED),$(PNR_DIR)/19_hold_SS.odb))
 $(eval $(call pnr_stage,20_finish,flow/finish.tcl,$(PNR_DIR)/19_hold_SS.odb $(PNR_TIMED),$(PNR_FINAL)/defrag.odb))
 
 # Hold is repaired on the routed database one corner at a time, the fast corner first.
-$(PNR_DIR)/18_hold_FF.odb: private PNR_ENV += HOLD_CORNER=FF HOLD_INPUT=17_test_clock_trim HOLD_OUTPUT=18_hold_FF
+$(PNR_DIR)/17_recovery.odb: private PNR_ENV += RECOVERY_INPUT=17_test_clock_trim RECOVERY_OUTPUT=17_recovery
+$(PNR_DIR)/18_hold_FF.odb: private PNR_ENV += HOLD_CORNER=FF HOLD_INPUT=$(PNR_HOLD_INPUT) HOLD_OUTPUT=18_hold_FF
 $(PNR_DIR)/19_hold_SS.odb: private PNR_ENV += HOLD_CORNER=SS HOLD_INPUT=18_hold_FF HOLD_OUTPUT=19_hold_SS
 
 # The last stage writes the DEF, the netlist and the parasitics beside the database.
@@ -269,3 +273,42 @@ compare-extraction: $(PNR_FINAL)/defrag.odb
 	    > $(PNR_DIR)/logs/compare_extraction_$$corner.log 2>&1 || { tail -5 $(PNR_DIR)/logs/compare_extraction_$$corner.log; exit 1; }; \
 	  grep '^COMPARE' $(PNR_DIR)/logs/compare_extraction_$$corner.log; \
 	done
+
+# HOLD CELLS BY PASS AND CLASS
+# Each pass's database is read on its own, and a cell counts for the first pass that holds it. The
+# demapper inputs' hold paths are read on the final database with the last sign-off's parasitics.
+HOLD_PASSES = repair=14_repair global_route=15_global_route hold_FF=18_hold_FF hold_SS=19_hold_SS final=final/defrag
+HOLD_CELLS_DIR = $(PNR_DIR)/hold_cells
+HOLD_PORTS ?= dm_data[143] dm_data[15] dm_data[271] dm_data[400] dm_valid[0] dm_slot[0]
+SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/defrag/parasitics
+
+.PHONY: hold-cells hold-ports
+hold-cells: $(PNR_FINAL)/defrag.odb
+	@mkdir -p $(HOLD_CELLS_DIR)
+	@for pass in $(HOLD_PASSES); do stage=$${pass#*=}; \
+	  $(PNR_ENV) HOLD_DB=$(PNR_DIR)/$$stage.odb HOLD_OUT=$(HOLD_CELLS_DIR)/$$(basename $$stage).tsv $(PNR_TOOL) flow/hold_cells.tcl \
+	    > $(HOLD_CELLS_DIR)/$$(basename $$stage).log 2>&1 || { tail -5 $(HOLD_CELLS_DIR)/$$(basename $$stage).log; exit 1; }; done
+	python3 flow/hold_cells.py $(foreach pass,$(HOLD_PASSES),--pass $(firstword $(subst =, ,$(pass)))=$(HOLD_CELLS_DIR)/$(notdir $(lastword $(subst =, ,$(pass)))).tsv) \
+	  | tee $(HOLD_CELLS_DIR)/hold_cells.txt
+
+hold-ports: $(PNR_FINAL)/defrag.odb
+	@mkdir -p $(HOLD_CELLS_DIR)
+	@for corner in $(PNR_VIEW_CORNERS); do \
+	  $(PNR_ENV) HOLD_DB=$(PNR_FINAL)/defrag.odb HOLD_CORNER=$$corner HOLD_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
+	    HOLD_PORTS='$(HOLD_PORTS)' HOLD_OUT=$(HOLD_CELLS_DIR)/ports_$$corner.tsv $(PNR_TOOL) flow/hold_cells.tcl \
+	    > $(HOLD_CELLS_DIR)/ports_$$corner.log 2>&1 || { tail -5 $(HOLD_CELLS_DIR)/ports_$$corner.log; exit 1; }; \
+	  grep '^|' $(HOLD_CELLS_DIR)/ports_$$corner.log; done
+
+# CLOCK ARRIVALS BY TAP, GATE AND GROUP
+# The latest clock pins with the stages on their way, on the final database with the last sign-off's
+# parasitics, one corner a session.
+CLOCK_REPORT_DIR = $(PNR_DIR)/clock_report
+
+.PHONY: clock-report
+clock-report: $(PNR_FINAL)/defrag.odb
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@for corner in $(PNR_VIEW_CORNERS); do \
+	  $(PNR_ENV) REPORT_LAYOUT=$(PNR_FINAL)/defrag.odb REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef REPORT_CORNER=$$corner \
+	    REPORT_OUTPUT=$(CLOCK_REPORT_DIR)/clock_$$corner.rpt $(PNR_TOOL) flow/clock_report.tcl \
+	    > $(CLOCK_REPORT_DIR)/clock_$$corner.log 2>&1 || { tail -5 $(CLOCK_REPORT_DIR)/clock_$$corner.log; exit 1; }; \
+	  tail -1 $(CLOCK_REPORT_DIR)/clock_$$corner.log; done

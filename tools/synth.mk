@@ -90,7 +90,7 @@ equivalence: $(EQ_NETLIST)
 # Release 2.1's netlist against release 2.0's, register by register, with what tools/eqcheck/release21.cuts
 # lists cut out of both. The sweep cuts only the new instances, and its differing points must be exactly
 # the argued ones.
-PAIR_DIR := $(BUILD)/pair21
+PAIR_DIR ?= $(BUILD)/pair21
 PAIR_GOLDEN ?= $(BUILD)/g1200/syn/defrag.synth.v
 PAIR_NETLIST ?= $(BUILD)/g1200lp/syn/defrag.synth.v
 PAIR_CUTS := $(CURDIR)/tools/eqcheck/release21.cuts
