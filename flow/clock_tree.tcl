@@ -190,7 +190,114 @@ foreach inst [$block getInsts] {
     set_dont_touch [$inst getName]
 }
 
+# TAP BALANCE
+# The tap trees are built one net at a time, so a tap near the centre, or with fewer registers, comes
+# earlier than the outer ones. A release that sets tap_balance puts delay cells ahead of each early tap
+# until its registers' mean comes within that many ps of the latest tap's. The skew between the tap
+# regions then shrinks, and the latest register stays where it was.
+proc tap_sample {tap} {
+    set pins {}
+    set front [list [[$tap findITerm Y] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$master findMTerm GCLK] eq "NULL" && [$master findMTerm CLK] ne "NULL"} {
+                    lappend pins "[$inst getName]/CLK"
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    set step [expr {max(1, [llength $pins] / 200)}]
+    lmap index [lsearch -all $pins *] { expr {$index % $step ? [continue] : [get_pins [lindex $pins $index]]} }
+}
+proc late_arrival {pin} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    expr {$path eq "NULL" ? [error "no clock at [get_full_name $pin]"] : [$path arrival] * 1e12}
+}
+proc tap_mean {sample} {
+    estimate_parasitics -placement
+    mean [lmap pin $sample { late_arrival $pin }]
+}
+proc balance_taps {} {
+    if {![info exists ::tap_balance]} return
+    set block [ord::get_db_block]
+    set taps [lmap inst [$block getInsts] { expr {[string match clock_tap_* [$inst getName]] ? $inst : [continue]} }]
+    set samples [lmap tap $taps { tap_sample $tap }]
+    set means [lmap sample $samples { tap_mean $sample }]
+    set target [tcl::mathfunc::max {*}$means]
+    foreach tap $taps sample $samples mean $means {
+        unset_dont_touch [$tap getName]
+        set stages 0
+        while {$target - $mean > $::tap_balance} {
+            if {$stages == $::schedule_stages} break
+            set box [$tap getBBox]
+            set name "[$tap getName]_delay_$stages"
+            set net [clock_buffer $name [lindex $::schedule_cells 0] [$box xCenter] [$box yMin] [[$tap findITerm A] getNet]]
+            [$tap findITerm A] disconnect
+            [$tap findITerm A] connect $net
+            set stage [$block findInst $name]
+            set best ""
+            foreach cell $::schedule_cells {
+                $stage swapMaster [[ord::get_db] findMaster $cell]
+                set trial [tap_mean $sample]
+                if {$best eq "" || abs($target - $trial) < abs($target - [lindex $best 1])} { set best [list $cell $trial] }
+            }
+            if {abs($target - [lindex $best 1]) >= abs($target - $mean)} {
+                set input [[$stage findITerm A] getNet]
+                set output [[$stage findITerm Y] getNet]
+                odb::dbInst_destroy $stage
+                odb::dbNet_destroy $output
+                [$tap findITerm A] connect $input
+                break
+            }
+            lassign $best cell mean
+            $stage swapMaster [[ord::get_db] findMaster $cell]
+            set_dont_touch [$stage getName]
+            incr stages
+        }
+        set_dont_touch [$tap getName]
+        puts [format "%s: %d delay cells, register mean %.1f ps against the latest tap's %.1f" [$tap getName] $stages $mean $target]
+    }
+}
+
 # LEAF TREES
+# The tree builder hangs each tree on a root buffer of its own, right beside a tap or a clock gate that
+# could drive the first level itself. A release that sets merge_root_buffers takes that stage out, so
+# its registers come a buffer delay earlier, and the gated trees go first so that the tap trees balance
+# against their shorter latency.
+proc merge_root_buffers {nets built} {
+    if {![info exists ::merge_root_buffers] || !$::merge_root_buffers} return
+    set block [ord::get_db_block]
+    set merged 0
+    foreach name $nets {
+        set net [$block findNet $name]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} continue
+        set buffer [[lindex $loads 0] getInst]
+        if {[$buffer getName] in $built || [$buffer findITerm Y] eq "NULL"} continue
+        set output [[$buffer findITerm Y] getNet]
+        set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        odb::dbInst_destroy $buffer
+        foreach sink $sinks {
+            $sink disconnect
+            $sink connect $net
+        }
+        odb::dbNet_destroy $output
+        incr merged
+    }
+    puts "$merged root buffers merged into their drivers"
+}
+
 set leaf_nets [concat [lmap net [dict values $taps] { $net getName }] [$host_root getName]]
 set gated_nets {}
 foreach inst [$block getInsts] {
@@ -202,9 +309,13 @@ foreach inst [$block getInsts] {
 # The trees behind the clock gates are built first. The tap trees then see their delays as sinks and
 # balance the gated registers against the others, which one call over all nets does not.
 set_wire_rc -clock -layer $clock_wire_layer
+set built [lmap inst [$block getInsts] { $inst getName }]
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_cells -root_buf $tap_cell -max_slew $tree_slew
+merge_root_buffers $gated_nets $built
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $tree_cells -root_buf $tap_cell -max_slew $tree_slew
+merge_root_buffers [lmap net [dict values $taps] { $net getName }] $built
 set_propagated_clock [all_clocks]
+balance_taps
 detailed_placement
 check_placement
 

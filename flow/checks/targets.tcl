@@ -9,7 +9,8 @@ set limits [dict create \
     hold_buffer_area 10.0 \
     slvt_share 32.0 \
     utilization_below $utilization_below \
-    utilization_above $utilization_above]
+    utilization_above $utilization_above \
+    nominal_mean none]
 if {[info exists ::env(TARGET_LIMITS)] && $::env(TARGET_LIMITS) ne ""} {
     set overrides [open $::env(TARGET_LIMITS)]
     foreach line [split [read $overrides] "\n"] {
@@ -69,12 +70,13 @@ set block [ord::get_db_block]
 if {$spef ne ""} {
     read_spef $spef
     puts "NOTE parasitics from $spef"
-} elseif {[grt::have_routes]} {
+} elseif {[grt::have_routes] && !([info exists ::env(TARGET_ESTIMATE)] && $::env(TARGET_ESTIMATE) eq "placement")} {
     estimate_parasitics -global_routing
     puts "NOTE parasitics estimated from the global route, since no SPEF was given"
 } else {
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
-    puts "NOTE parasitics estimated from the placement, since no SPEF or global route was given"
+    puts "NOTE parasitics estimated from the placement, clock wires as in the flow, since no SPEF or global route was given"
 }
 puts "NOTE $mode mode from $::env(SDC), clock arrivals are the late arrivals of the rising edge at $setup_corner, with propagated clocks"
 
@@ -245,6 +247,12 @@ foreach port $clock_ports {
         set spread [expr {[tcl::mathfunc::max {*}$nominal] - [tcl::mathfunc::min {*}$nominal]}]
         target unscheduled_skew_$port [format %.1f $spread] $limit [expr {$has_tree && $spread <= $limit}]
         dict set nominal_mean $port [list [mean $nominal] $has_tree]
+        # A release may bound the mean of its main clock, so that a tree cannot meet the insertion delay
+        # by moving its late registers and leaving the mean where it was.
+        set limit [dict get $limits nominal_mean]
+        if {$port eq $north_clock_port && $limit ne "none"} {
+            target nominal_mean_$port [format %.1f [mean $nominal]] $limit [expr {[mean $nominal] <= $limit}]
+        }
         puts [format "NOTE %s: %d nominal registers, mean arrival %.1f ps, %d clock pins in all, %d tree cells" \
             $port [llength $nominal] [mean $nominal] [llength $sinks] $tree]
     } else {
