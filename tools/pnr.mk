@@ -283,7 +283,8 @@ HOLD_PORTS ?= dm_data[143] dm_data[15] dm_data[271] dm_data[400] dm_valid[0] dm_
 SIGNOFF_SPEF_DIR ?= $(BUILD)/signoff/defrag/parasitics
 
 .PHONY: hold-cells hold-ports
-hold-cells: $(PNR_FINAL)/defrag.odb
+hold-cells:
+	@test -s $(PNR_FINAL)/defrag.odb || { echo "no final database in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(HOLD_CELLS_DIR)
 	@for pass in $(HOLD_PASSES); do stage=$${pass#*=}; \
 	  $(PNR_ENV) HOLD_DB=$(PNR_DIR)/$$stage.odb HOLD_OUT=$(HOLD_CELLS_DIR)/$$(basename $$stage).tsv $(PNR_TOOL) flow/hold_cells.tcl \
@@ -291,7 +292,8 @@ hold-cells: $(PNR_FINAL)/defrag.odb
 	python3 flow/hold_cells.py $(foreach pass,$(HOLD_PASSES),--pass $(firstword $(subst =, ,$(pass)))=$(HOLD_CELLS_DIR)/$(notdir $(lastword $(subst =, ,$(pass)))).tsv) \
 	  | tee $(HOLD_CELLS_DIR)/hold_cells.txt
 
-hold-ports: $(PNR_FINAL)/defrag.odb
+hold-ports:
+	@test -s $(PNR_FINAL)/defrag.odb || { echo "no final database in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(HOLD_CELLS_DIR)
 	@for corner in $(PNR_VIEW_CORNERS); do \
 	  $(PNR_ENV) HOLD_DB=$(PNR_FINAL)/defrag.odb HOLD_CORNER=$$corner HOLD_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef \
@@ -305,7 +307,8 @@ hold-ports: $(PNR_FINAL)/defrag.odb
 CLOCK_REPORT_DIR = $(PNR_DIR)/clock_report
 
 .PHONY: clock-report
-clock-report: $(PNR_FINAL)/defrag.odb
+clock-report:
+	@test -s $(PNR_FINAL)/defrag.odb || { echo "no final database in $(PNR_DIR)"; exit 1; }
 	@mkdir -p $(CLOCK_REPORT_DIR)
 	@for corner in $(PNR_VIEW_CORNERS); do \
 	  $(PNR_ENV) REPORT_LAYOUT=$(PNR_FINAL)/defrag.odb REPORT_SPEF=$(SIGNOFF_SPEF_DIR)/$$corner.spef REPORT_CORNER=$$corner \
