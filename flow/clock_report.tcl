@@ -205,7 +205,7 @@ foreach pin [clock_sinks $north_clock_port] {
     foreach step [$path pins] {
         if {[get_property $step direction] ne "output"} continue
         set inst [instance_of [get_full_name $step]]
-        if {[string match clock_tap_* $inst]} {
+        if {[string match clock_tap_* $inst] || [string match clock_trunk_macros* $inst]} {
             set tap $inst
             break
         }

@@ -193,8 +193,9 @@ foreach inst [$block getInsts] {
 # TAP BALANCE
 # The tap trees are built one net at a time, so a tap near the centre, or with fewer registers, comes
 # earlier than the outer ones. A release that sets tap_balance puts delay cells ahead of each early tap
-# until its registers' mean comes within that many ps of the latest tap's. The skew between the tap
-# regions then shrinks, and the latest register stays where it was.
+# until its registers' mean comes within that many ps of an aim, tap_balance_below under the latest
+# tap's, since placed wires make the long outer trees later than their routes do. The skew between the
+# tap regions then shrinks, and the latest register stays where it was.
 proc tap_sample {tap} {
     set pins {}
     set front [list [[$tap findITerm Y] getNet]]
@@ -234,20 +235,20 @@ proc balance_taps {} {
     set taps [lmap inst [$block getInsts] { expr {[string match clock_tap_* [$inst getName]] ? $inst : [continue]} }]
     set samples [lmap tap $taps { tap_sample $tap }]
     set means [lmap sample $samples { tap_mean $sample }]
-    set target [tcl::mathfunc::max {*}$means]
+    set target [expr {[tcl::mathfunc::max {*}$means] - $::tap_balance_below}]
     foreach tap $taps sample $samples mean $means {
         unset_dont_touch [$tap getName]
         set stages 0
         while {$target - $mean > $::tap_balance} {
             if {$stages == $::schedule_stages} break
             set box [$tap getBBox]
-            set name "[$tap getName]_delay_$stages"
-            set net [clock_buffer $name [lindex $::schedule_cells 0] [$box xCenter] [$box yMin] [[$tap findITerm A] getNet]]
+            set name "clock_balance_[string range [$tap getName] 10 end]_$stages"
+            set net [clock_buffer $name [lindex $::tap_balance_cells 0] [$box xCenter] [$box yMin] [[$tap findITerm A] getNet]]
             [$tap findITerm A] disconnect
             [$tap findITerm A] connect $net
             set stage [$block findInst $name]
             set best ""
-            foreach cell $::schedule_cells {
+            foreach cell $::tap_balance_cells {
                 $stage swapMaster [[ord::get_db] findMaster $cell]
                 set trial [tap_mean $sample]
                 if {$best eq "" || abs($target - $trial) < abs($target - [lindex $best 1])} { set best [list $cell $trial] }
@@ -266,7 +267,7 @@ proc balance_taps {} {
             incr stages
         }
         set_dont_touch [$tap getName]
-        puts [format "%s: %d delay cells, register mean %.1f ps against the latest tap's %.1f" [$tap getName] $stages $mean $target]
+        puts [format "%s: %d delay cells, register mean %.1f ps against the aim of %.1f" [$tap getName] $stages $mean $target]
     }
 }
 
