@@ -9,6 +9,7 @@ all: place
 include $(wildcard eco/*.mk)
 include $(wildcard grade/*.mk)
 include $(wildcard lowpower/*.mk)
+include $(wildcard respin/*.mk)
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 
@@ -20,11 +21,13 @@ ECO2_SIGNOFF_CONFIG := signoff/defrag_eco2.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow ci-lowpower-function \
-  ci-lowpower-flow
+  ci-lowpower-flow ci-respin-flow
 
+# Releases 2.1 and 2.2 share one netlist, which is made before the lanes start.
 ci:
-	$(MAKE) --no-print-directory -j8 ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow \
-	  ci-lowpower-function ci-lowpower-flow
+	$(MAKE) --no-print-directory lowpower-synth THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -j9 ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow \
+	  ci-lowpower-function ci-lowpower-flow ci-respin-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function -j 4
@@ -57,6 +60,13 @@ ci-lowpower-flow: $(LP_DESIGN)
 	$(MAKE) --no-print-directory lowpower-equivalence THREADS=$(THREADS)
 	signoff run $(LP_CONFIG) --early $(LP_DIR)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-lowpower-early -j $(THREADS)
 
+# Release 2.2 shares release 2.1's netlist and bench, so only its own flow goes through global placement.
+ci-respin-flow: $(LP_DESIGN)
+	$(MAKE) --no-print-directory respin-place-gpl THREADS=$(THREADS)
+	$(MAKE) --no-print-directory check-floorplan $(RS_VARS)
+	$(MAKE) --no-print-directory respin-equivalence THREADS=$(THREADS)
+	signoff run $(RS_CONFIG) --early $(RS_DIR)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-respin-early -j $(THREADS)
+
 ci-flow:
 	$(MAKE) --no-print-directory place-gpl THREADS=$(THREADS)
 	$(MAKE) --no-print-directory check-floorplan THREADS=$(THREADS)
@@ -64,30 +74,61 @@ ci-flow:
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-early -j $(THREADS)
 
 # SIGN-OFF
-# Clean rebuild, sign-off, own checks
-.PHONY: signoff signoff-run own-checks
+# Clean rebuild, sign-off and own checks of every release. Releases 1.0 to 1.2 form one chain, since the
+# two ECOs start from release 1.0's routed database, while releases 2.0, 2.1 and 2.2 each start from
+# synthesis. The sources of every release and the netlist that 2.1 and 2.2 share are made first, and the
+# four chains then run side by side at the pinned thread count. A chain goes on past a failing step, so
+# that every release is checked, and the run ends with an error if any step failed.
+SIGNOFF_CHAINS = signoff-1.0 signoff-2.0 signoff-2.1 signoff-2.2
+SIGNOFF_DEFS = $(BUILD)/pnr/final/defrag.def $(ECO_DIR)/pnr/final/defrag.def $(ECO2_DIR)/pnr/final/defrag.def \
+  $(GRADE_DIR)/pnr/final/defrag.def $(LP_DIR)/pnr/final/defrag.def $(RS_DIR)/pnr/final/defrag.def
+SIGNOFF_REPORTS = defrag defrag_eco1 defrag_eco2 defrag_1200 defrag_1200_lp defrag_1200_lp_respin
+SUB_MAKE = $(MAKE) --no-print-directory
+
+.PHONY: signoff signoff-prerequisites signoff-summary $(SIGNOFF_CHAINS) signoff-run own-checks
 signoff:
-	$(MAKE) --no-print-directory final views THREADS=$(THREADS)
-	@md5sum $(BUILD)/pnr/final/defrag.def
-	$(MAKE) --no-print-directory signoff-run
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-views THREADS=$(THREADS)
-	@md5sum $(ECO_DIR)/pnr/final/defrag.def
-	$(MAKE) --no-print-directory eco-signoff-run
-	$(MAKE) --no-print-directory eco-own-checks
-	$(MAKE) --no-print-directory eco2-views THREADS=$(THREADS)
-	@md5sum $(ECO2_DIR)/pnr/final/defrag.def
-	$(MAKE) --no-print-directory eco2-signoff-run
-	$(MAKE) --no-print-directory eco2-own-checks
-	$(MAKE) --no-print-directory grade-views THREADS=$(THREADS)
-	@md5sum $(GRADE_DIR)/pnr/final/defrag.def
-	$(MAKE) --no-print-directory grade-signoff-run
-	$(MAKE) --no-print-directory grade-checks
-	$(MAKE) --no-print-directory lowpower-views THREADS=$(THREADS)
-	@md5sum $(LP_DIR)/pnr/final/defrag.def
-	$(MAKE) --no-print-directory lowpower-signoff-run
-	$(MAKE) --no-print-directory lowpower-own-checks
-	$(MAKE) --no-print-directory grade-model-check
+	$(SUB_MAKE) signoff-prerequisites THREADS=$(THREADS)
+	@status=0; $(SUB_MAKE) -k -j$(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) THREADS=$(THREADS) || status=1; \
+	  $(SUB_MAKE) signoff-summary; exit $$status
+
+signoff-prerequisites: $(LP_DESIGN)
+	$(SUB_MAKE) lowpower-synth THREADS=$(THREADS)
+
+signoff-summary:
+	@md5sum $(SIGNOFF_DEFS) || true
+	@for name in $(SIGNOFF_REPORTS); do \
+	  python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
+	    $$name $(BUILD)/signoff/$$name/report.json 2>/dev/null || echo "$$name: no sign-off report"; done
+
+signoff-1.0:
+	@status=0; \
+	  $(SUB_MAKE) final views THREADS=$(THREADS) || status=1; md5sum $(BUILD)/pnr/final/defrag.def || status=1; \
+	  $(SUB_MAKE) signoff-run || status=1; $(SUB_MAKE) own-checks || status=1; \
+	  $(SUB_MAKE) eco-views THREADS=$(THREADS) || status=1; md5sum $(ECO_DIR)/pnr/final/defrag.def || status=1; \
+	  $(SUB_MAKE) eco-signoff-run || status=1; $(SUB_MAKE) eco-own-checks || status=1; \
+	  $(SUB_MAKE) eco2-views THREADS=$(THREADS) || status=1; md5sum $(ECO2_DIR)/pnr/final/defrag.def || status=1; \
+	  $(SUB_MAKE) eco2-signoff-run || status=1; $(SUB_MAKE) eco2-own-checks || status=1; \
+	  exit $$status
+
+# Release 2.0's model check fails as listed in signoff/pending, so it comes last in its chain.
+signoff-2.0:
+	@status=0; \
+	  $(SUB_MAKE) grade-views THREADS=$(THREADS) || status=1; md5sum $(GRADE_DIR)/pnr/final/defrag.def || status=1; \
+	  $(SUB_MAKE) grade-signoff-run || status=1; $(SUB_MAKE) grade-checks || status=1; \
+	  $(SUB_MAKE) grade-model-check || status=1; \
+	  exit $$status
+
+signoff-2.1:
+	@status=0; \
+	  $(SUB_MAKE) lowpower-views THREADS=$(THREADS) || status=1; md5sum $(LP_DIR)/pnr/final/defrag.def || status=1; \
+	  $(SUB_MAKE) lowpower-signoff-run || status=1; $(SUB_MAKE) lowpower-own-checks || status=1; \
+	  exit $$status
+
+signoff-2.2:
+	@status=0; \
+	  $(SUB_MAKE) respin-views THREADS=$(THREADS) || status=1; md5sum $(RS_DIR)/pnr/final/defrag.def || status=1; \
+	  $(SUB_MAKE) respin-signoff-run || status=1; $(SUB_MAKE) respin-own-checks || status=1; \
+	  exit $$status
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)

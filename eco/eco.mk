@@ -12,8 +12,8 @@ ECO_BASE_FILES := $(wildcard rtl/* tb/*) design.json
 
 $(ECO_DIR)/src.md5: $(ECO_PATCH) $(ECO_BASE_FILES) eco/eco.mk eco-force
 	@mkdir -p $(@D)
-	@md5sum $(ECO_PATCH) $(ECO_BASE_FILES) eco/eco.mk > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(ECO_PATCH) $(ECO_BASE_FILES) eco/eco.mk > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO_DESIGN): $(ECO_DIR)/src.md5
 	rm -rf $(ECO_SRC) $@

@@ -10,8 +10,8 @@ ECO2_DESIGN := $(ECO2_DIR)/design.json
 
 $(ECO2_DIR)/src.md5: $(ECO2_PATCH) $(ECO_DIR)/src.md5 eco/eco2.mk eco2-force
 	@mkdir -p $(@D)
-	@md5sum $(ECO2_PATCH) $(ECO_DIR)/src.md5 eco/eco2.mk > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(ECO2_PATCH) $(ECO_DIR)/src.md5 eco/eco2.mk > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO2_DESIGN): $(ECO2_DIR)/src.md5 $(ECO_DESIGN)
 	rm -rf $(ECO2_SRC) $@

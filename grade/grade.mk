@@ -16,8 +16,8 @@ GRADE_PINS := grade/pins.tsv
 
 $(GRADE_DIR)/src.md5: $(GRADE_PATCH) $(ECO2_DIR)/src.md5 grade/grade.mk grade-force
 	@mkdir -p $(@D)
-	@md5sum $(GRADE_PATCH) $(ECO2_DIR)/src.md5 grade/grade.mk > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(GRADE_PATCH) $(ECO2_DIR)/src.md5 grade/grade.mk > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The patch may touch RTL files alone. The design file takes the grade's file list and core period, so
 # that the bench runs at 0.833 ns.

@@ -12,8 +12,8 @@ LP_SCHEDULE := lowpower/clock_schedule.tsv
 
 $(LP_DIR)/src.md5: $(LP_PATCH) $(GRADE_DIR)/src.md5 lowpower/lowpower.mk lowpower-force
 	@mkdir -p $(@D)
-	@md5sum $(LP_PATCH) $(GRADE_DIR)/src.md5 lowpower/lowpower.mk > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@md5sum $(LP_PATCH) $(GRADE_DIR)/src.md5 lowpower/lowpower.mk > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 # The patch may touch RTL files alone. A file that it adds joins the file list after the clock gate.
 $(LP_DESIGN): $(LP_DIR)/src.md5 $(GRADE_DESIGN)
