@@ -315,3 +315,19 @@ clock-report:
 	    REPORT_OUTPUT=$(CLOCK_REPORT_DIR)/clock_$$corner.rpt $(PNR_TOOL) flow/clock_report.tcl \
 	    > $(CLOCK_REPORT_DIR)/clock_$$corner.log 2>&1 || { tail -5 $(CLOCK_REPORT_DIR)/clock_$$corner.log; exit 1; }; \
 	  tail -1 $(CLOCK_REPORT_DIR)/clock_$$corner.log; done
+
+# PARASITICS AGAINST SIGN-OFF
+# The placed and global-route estimates, the flow's extraction and sign-off's SPEF by net class, with the
+# clock figures that each gives, on the final database.
+CORRELATION_DIR = $(PNR_DIR)/correlation
+
+.PHONY: correlation
+correlation:
+	@test -s $(PNR_FINAL)/defrag.odb || { echo "no final database in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(CORRELATION_DIR)
+	cp $(PNR_FINAL)/defrag.odb $(CORRELATION_DIR)/defrag.odb
+	$(PNR_ENV) PNR_DIR=$(CORRELATION_DIR) CORRELATION_LAYOUT=$(CORRELATION_DIR)/defrag.odb \
+	  CORRELATION_SPEF=$(SIGNOFF_SPEF_DIR)/SS.spef CORRELATION_OUTPUT=$(CORRELATION_DIR)/correlation.txt \
+	  $(PNR_TOOL) flow/correlation.tcl > $(CORRELATION_DIR)/correlation.log 2>&1 \
+	  || { tail -5 $(CORRELATION_DIR)/correlation.log; exit 1; }
+	cat $(CORRELATION_DIR)/correlation.txt
