@@ -610,6 +610,51 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - 0
      - 0
      - DEF MD5 e20bae19..., 31fa194b..., 9cba70dc..., faaddca1..., 207c622e...; SIGNOFF PASS 28, 29, 29, 29 checks for 1.0 to 2.0 and 29 for 2.1 (run beside it in the same clone); 2.1's own checks passed up to the target script, which fails on tclk (350.3 ps) as listed; stopped after 3 h 3 min while repeating 2.1's sign-off
+   * - R69
+     - release 2.1's layout (R66), ``make clock-report``, ``make hold-cells`` with R66's parasitics
+     - baseline
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - latest pin 328.4 ps behind a context gate's east copy; tap means 287.0 to 318.9 ps; gated lag at most 10.6 ps; 852 scan hops padded at global route
+   * - R70
+     - release 2.1's placement, clock-tree stage alone: tree builder's skew bound, root buffers merged under gates, taps or both
+     - clock tree
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - placed latest 337.9 (as built), 338.1 and 321.0 (skew bound 8 and 20 ps), 331.6 (gates), 317.3 ps (both)
+   * - R71
+     - attempt 1: root buffers merged, macros' chains on a trunk of their own, ``make respin-clock-stage``, routed to the test-clock trim
+     - test-clock trim
+     - +22.4 (global route)
+     - 0
+     - +10.2
+     - 0
+     - not run
+     - placed ``tclk`` 358.9, ``core_clk`` 326.1, mean 294.6, skew 72.2 ps; 18 hold cells at global route
+   * - R72
+     - attempt 2: taps balanced to the latest tap, macros' trunk with branches, threshold recovery, ``make respin``, ``signoff run --only timing,electrical``
+     - GDS, sign-off timing
+     - +4.2 (sign-off)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - ``tclk`` 342.2 ps over 340: the maps tap, behind a 51 ps delay cell, became the latest; pointer copies +21.0 ps; 46,274 cells, 6,936.6 um2
+   * - R73
+     - e81d10d, attempt 3: balance aim 15 ps under the latest tap with buffers, pointer entry 0; ``make respin``, ``make respin-views``, ``signoff run signoff/defrag_1200_lp_respin.toml --record``, own checks
+     - GDS, views, SIGNOFF PASS defrag_1200_lp_respin (29 checks), every own check
+     - +4.5 (sign-off)
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - DEF MD5 2b04a15404a03b7c8d3e2eafc0493d07; ``tclk`` 327.0, ``core_clk`` 306.1, mean 285.6 ps; 46,123 cells, 6,923.6 um2; LVT 4.8%, SLVT 1.8%; hold cells 1,354; power 76.3 mW
 
 Records
 -------
@@ -643,4 +688,7 @@ Records
   buffers on the demapper inputs, the cause of release 2.0's model check, the
   macro gates on the schedule, the ``tclk`` attempts, and the sign-off and
   release of 2.1.
-
+- R69 to R75 (``r69_r75_respin.rst``) cover release 2.2: release 2.1's clock
+  arrivals and hold cells by class, the ideas judged at the clock-tree stage,
+  the three attempts on ``tclk``, the threshold recovery, and the sign-off
+  and release of 2.2.

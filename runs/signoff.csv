@@ -56,6 +56,25 @@ defrag_1200_lp,setup_slack_ns,0.03471
 defrag_1200_lp,synth_cells,38900
 defrag_1200_lp,timed_endpoints,36492
 defrag_1200_lp,wire_length_um,424503
+defrag_1200_lp_respin,bench_cycles,7287
+defrag_1200_lp_respin,bench_egress_gbps,614.8
+defrag_1200_lp_respin,bench_latency_cycles,71
+defrag_1200_lp_respin,bench_steady_from_ns,3651
+defrag_1200_lp_respin,bench_steady_to_ns,5763
+defrag_1200_lp_respin,cell_area_um2,6923.56
+defrag_1200_lp_respin,core_area_um2,17031.2
+defrag_1200_lp_respin,die_area_um2,17964
+defrag_1200_lp_respin,die_aspect,5
+defrag_1200_lp_respin,excepted_endpoints,364
+defrag_1200_lp_respin,exceptions,20
+defrag_1200_lp_respin,hold_slack_ns,0.008949
+defrag_1200_lp_respin,max_delays_ns,6.833
+defrag_1200_lp_respin,period_ns,0.833
+defrag_1200_lp_respin,power_mw,76.2633
+defrag_1200_lp_respin,setup_slack_ns,0.004525
+defrag_1200_lp_respin,synth_cells,38900
+defrag_1200_lp_respin,timed_endpoints,36492
+defrag_1200_lp_respin,wire_length_um,422768
 defrag_eco1,bench_cycles,6908
 defrag_eco1,bench_egress_gbps,544.1
 defrag_eco1,bench_latency_cycles,71
