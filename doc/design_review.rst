@@ -523,3 +523,73 @@ and later in the runs table.
        was tried first and gave 72 ps and 102 ps (R61). The map chains still
        end 10 ps later than release 2.0's, so the map entry is -50 ps.
      - schedule stage and target script (R61 and later)
+
+Review of the respin
+--------------------
+
+The plan of release 2.2 was reviewed before any work, with four serious
+findings (S-1 to S-4) and a minor point (S-5). Its runs are R69 and later in
+the runs table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - A relative test of the clock-tree stage (gated groups near the mean)
+       passes release 2.1's own tree, and a tool can meet it by delaying the
+       ungated registers, so the mean rises and ``tclk`` stays at 350 ps.
+     - serious
+     - The stage is accepted by the latest clock pin, scheduled pins included,
+       at the target script's measure, with a limit on the nominal mean
+       (``nominal_mean`` in the target script, release 2.1's 307.7 ps on
+       sign-off's parasitics and its placed 320 ps at the stage).
+     - ``make respin-clock-stage`` (R71, R73), target script on sign-off's
+       parasitics (R73: ``tclk`` 327.0, mean 285.6 ps); the new target fails
+       under the stricter limits of ``make targets-case``
+   * - S-2
+     - The pointer copies at +10 ps read 318 ps on release 2.1's mean, which
+       with the 21.9 ps to the core mux fills the ``tclk`` budget.
+     - serious
+     - The copies get a leaf of their own from their tap
+       (``own_leaf_groups``), where any entry can be reached, and their entry
+       goes to 0. ``rclk`` stays at -35 ps: its routed gap to the copies is
+       43.0 ps against release 2.1's 51.6 ps, with no hold cell on a macro
+       pin.
+     - target script (R72: +21.0 ps at +10, the latest sinks; R73: +1.7 ps
+       at 0), hold cells by class (R73)
+   * - S-3
+     - Entries relaxed by release 2.1's slacks spend the gated write
+       registers' lag twice and need one or two hold cells a write pin.
+     - serious
+     - The entries are kept and met on release 2.2's own tree by the macros'
+       trunk, and hold at the macro pins is counted at every pass.
+     - hold cells by class (R73: none on a macro pin), ``cell_area_um2``
+   * - S-4
+     - A threshold swap after routing reaches the clock network, since only
+       ``clock_*`` instances are marked, and moves skew, schedule and FF hold
+       after the last clock measurement.
+     - serious
+     - The recovery stage traces the clock network from the clock ports and
+       leaves it out, runs before the routed hold passes, and everything after
+       it measures clocks and hold again.
+     - recovery report (876 traced clock cells left), target script and
+       sign-off after the stage (R73); a scratch copy that swapped one tree
+       buffer was seen by the comparison of clock masters
+   * - S-5
+     - Balanced at SS, gated groups come early at FF and short paths from
+       gated to ungated registers lose about 30 ps.
+     - minor
+     - Hold cells are counted by class at every pass before a tree is kept.
+     - hold cells by class (R73: none between gated and ungated registers,
+       245 scan hops against release 2.1's 1,414)
+
+Not shown by the review, and settled by the runs: the gated groups' lag was
+the smaller part of the late ``tclk``; the spread between the taps and the
+root buffers under every tap and gate were the larger, and the gated
+registers still lag by 11 ps on the mean in release 2.2.

@@ -451,3 +451,37 @@ What differs for the chip:
 
 The function, registers and cycle behaviour at every port are release 2.0's
 (release 1.2's), with its listed faults.
+
+Release 2.2 (respin of release 2.1)
+-----------------------------------
+
+Release 2.2 is a new layout of release 2.1's netlist and drops into release
+2.1's place: the LEF footprint, every signal pin's layer, place and size,
+the pin order and the supply pins are release 2.1's, and sign-off's frozen
+check against release 2.1's routed DEF finds no change to ports, pins, their
+order or the outline (R73). Function, registers, cycle behaviour, spare groups
+and their scan flops are release 2.1's. ``make respin-views`` writes the views
+into ``build/g1200lpr/pnr/views``, one corner a session.
+
+What differs for the chip:
+
+- Clock latencies seen at the ports. Insertion delay at SS (target script,
+  sign-off's parasitics) is 306.1 ps for ``core_clk`` (release 2.1: 328.4),
+  with a nominal mean of 285.6 ps (307.7), 139.6 ps for ``hclk`` (140.6) and
+  327.0 ps for ``tclk`` (350.3). A top that balances its clocks to the block
+  must take the new latencies from the views (the timing models carry them);
+  the ``core_clk`` registers now come about 22 ps earlier.
+- Port budgets. Port registers lie within 20.0 ps of their clock's mean at SS
+  (release 2.1: 34.0 ps), against the 41.7 ps budget.
+- Schedule. Maps -50 ps, buffer write clocks -40 ps, read clocks -35 ps,
+  pointer copies 0 ps (``constraints/clock_schedule.tsv`` in the views, the
+  Skew schedule note, section Release 2.2). The macros' chains start at a
+  trunk buffer of their own beside the clock drop.
+- Leakage and power. The cells leak 0.371 mW at SS by the flow's power report
+  (release 2.1: 0.538 mW), with LVT at 4.8% and SLVT at 1.8% of cells. Power
+  at TT on the sustained workload is 76.3 mW (R73; release 2.1: 76.9 mW).
+  These figures rest on typical-only SRAM views and are estimates.
+- Liberty arcs. Every arc is new. Setup at SS is +4.5 ps and hold at FF +8.9
+  ps (R73), so the block has less setup in hand than release 2.1 (+34.7 ps).
+- Cells. 46,123 placed cells, 6,923.6 um2, of which 1.59% of the cell area is
+  hold buffers (1,354 cells). The starting utilization is 53.76%.

@@ -191,3 +191,29 @@ entries are derived again:
 
 Every entry lies within 120 ps of nominal. Figures of the released layout
 are in the run record of release 2.1 (section Release build).
+
+Release 2.2
+-----------
+
+Release 2.2 keeps its own table, ``respin/clock_schedule.tsv``. With the root
+buffers under the taps merged, the registers come about 25 ps closer to their
+taps, so a chain from a tap can no longer lead them by the macros' entries
+(``map_clk`` was 27.6 ps late in R71). The macro groups therefore start at a
+trunk buffer of their own beside the drop, fed from the core mux like the
+drop, or at one of its two branches halfway to the outer taps. Every chain on
+it is sized once more when all are connected, and a delay stage that the
+first sizing needed is taken out again if the chain is then late.
+
+- Maps, -50 ps, buffer write clocks, -40 ps, and read clocks, -35 ps, for
+  release 2.1's reasons. They are met on release 2.2's own tree and not
+  relaxed by release 2.1's slacks (design review S-3). On routed wires they
+  land 1 to 8 ps earlier than placed: -51.3, -47.5 and -41.3 ps on R73's
+  sign-off parasitics.
+- Read-pointer loop registers, 0 ps. The copies have a leaf of their own
+  from their tap, so they reach any entry, and they land 10 to 13 ps later on
+  routed wires than placed (+21.0 ps at an entry of +10 in R72, where they
+  were among the latest sinks that ``tclk`` follows). At 0 they land at +1.7
+  ps. The read address from the copies to ``rclk`` then keeps a gap of 43 ps
+  (51.6 ps in release 2.1) and needs no hold cell.
+
+Every entry lies within 120 ps of nominal.

@@ -636,3 +636,114 @@ input tied low and its scan input, ``scan_en`` and clock connected, so the
 chains of its clock run through it (design review E1-R6). The cells after
 scan swap stay near the 6,300 um2 budget and the floorplan check keeps its
 band.
+
+Respin (release 2.2)
+--------------------
+
+Release 2.2 is a new layout of release 2.1's netlist. Function, ports, pins,
+pin order, register map, cycle behaviour, latency of seven cycles, die and
+833 ps period are release 2.1's, and so are the spare groups and their scan
+flops, so it drops into release 2.1's place in the chip. No RTL changes:
+release 2.1's sources are synthesized as they are, and release 2.2 shares
+release 2.1's netlist. Its goals are the grade's limits, ``tclk`` insertion
+at most 340 ps by the target script on sign-off's parasitics, the nominal mean
+of ``core_clk`` no later than release 2.1's 307.7 ps, power at most 77.5 mW
+at TT on the workload, cells at most 7,150.0 um2, and cell leakage at SS at
+most release 2.0's 0.460 mW.
+
+Cause of the late ``tclk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tclk`` takes the whole ``core_clk`` tree below the core mux, 21.9 ps
+after ``core_clk`` at the mux output, so its insertion is the latest
+``core_clk`` clock pin plus 21.9 ps. In release 2.1 that pin is a context
+register behind the east copy of its clock gate at 328.4 ps, against a
+nominal mean of 307.7 ps. The gated groups lag their own tap's ungated
+registers by at most 10.6 ps. The rest is the spread between the five taps
+(register means from 287.0 ps at the maps tap to 318.9 ps at the east outer
+tap), and under every tap and every gate the tree builder adds a root buffer
+beside a cell that could drive the level below itself.
+
+Clocks
+~~~~~~
+
+- Root buffers merged. The first level of each tap's tree and of each gated
+  tree hangs on the tap or gate itself. The gated trees are built and merged
+  first, so that the tap trees balance against their shorter latency.
+- Taps balanced. Buffers ahead of an early tap bring its registers' placed
+  mean to 15 ps under the latest tap's, since placed wires make the long
+  outer trees later than their routes do.
+- Macros on a trunk of their own. With the registers 25 ps closer to the
+  taps, the macros' chains start at a trunk buffer beside the drop, or at one
+  of its two branches halfway to the outer taps, and are sized again once all
+  are connected.
+- Pointer copies on a leaf of their own, fed from their tap, at an entry of
+  0 ps.
+- The clock-tree stage is accepted by the target script on placed wires after
+  the test clock (``make respin-clock-stage``): ``tclk`` at most 365 ps, the
+  latest ``core_clk`` pin at most 332 ps and the nominal mean at most 320 ps,
+  which are the release's own figures plus the offsets that release 2.1 read
+  between that stage and sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (target script, sign-off SS)
+     - Release 2.1
+     - Release 2.2
+     - Limit
+   * - ``tclk`` insertion
+     - 350.3 ps
+     - 327.0 ps
+     - 340 ps
+   * - ``core_clk`` insertion (latest pin)
+     - 328.4 ps
+     - 306.1 ps
+     - 350 ps
+   * - ``core_clk`` nominal mean
+     - 307.7 ps
+     - 285.6 ps
+     - 307.7 ps
+   * - ``hclk`` insertion
+     - 140.6 ps
+     - 139.6 ps
+     - 350 ps
+   * - unscheduled skew, ``core_clk``
+     - 50.7 ps
+     - 45.1 ps
+     - 80 ps
+
+Cells
+~~~~~
+
+A stage on the routed wires (``flow/vt_recovery.tcl``, after the test-clock
+trim and before the routed hold passes) returns LVT and SLVT cells to RVT
+wherever every path through them keeps 10 ps of setup at SS, and SLVT to LVT
+where RVT fails. It leaves the traced clock network (tree buffers, gates,
+muxes, relays, the host chain and the schedule chains) as it is. Hold repair
+runs at every pass with the router's option that leaves ends meeting the
+margin alone (``tools/hooks/hold_missed_only.tcl``). Clocks, skew, schedule
+and hold are measured after the recovery by the routed hold passes, the final
+report, sign-off and the target script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - Cells
+     - 47,963, 7,113.2 um2
+     - 46,123, 6,923.6 um2
+   * - LVT, SLVT
+     - 16.9%, 2.9%
+     - 4.8%, 1.8%
+   * - Cell leakage at SS (flow)
+     - 0.538 mW
+     - 0.371 mW
+   * - Hold cells
+     - 2,763, 195.7 um2
+     - 1,354, 110.2 um2
+   * - Clock tree cells on ``core_clk``
+     - 869
+     - 552
