@@ -84,9 +84,12 @@ SIGNOFF_DEFS = $(BUILD)/pnr/final/defrag.def $(ECO_DIR)/pnr/final/defrag.def $(E
   $(GRADE_DIR)/pnr/final/defrag.def $(LP_DIR)/pnr/final/defrag.def $(RS_DIR)/pnr/final/defrag.def
 SIGNOFF_REPORTS = defrag defrag_eco1 defrag_eco2 defrag_1200 defrag_1200_lp defrag_1200_lp_respin
 SUB_MAKE = $(MAKE) --no-print-directory
+# Four sign-off runs at once took the machine's 47 GB, so each chain signs off under one of two locks.
+SIGNOFF_SLOT = flock $(BUILD)/.signoff_slot_$(1)
 
 .PHONY: signoff signoff-prerequisites signoff-summary $(SIGNOFF_CHAINS) signoff-run own-checks
 signoff:
+	@mkdir -p $(BUILD)
 	$(SUB_MAKE) signoff-prerequisites THREADS=$(THREADS)
 	@status=0; $(SUB_MAKE) -k -j$(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) THREADS=$(THREADS) || status=1; \
 	  $(SUB_MAKE) signoff-summary; exit $$status
@@ -103,31 +106,31 @@ signoff-summary:
 signoff-1.0:
 	@status=0; \
 	  $(SUB_MAKE) final views THREADS=$(THREADS) || status=1; md5sum $(BUILD)/pnr/final/defrag.def || status=1; \
-	  $(SUB_MAKE) signoff-run || status=1; $(SUB_MAKE) own-checks || status=1; \
+	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) signoff-run || status=1; $(SUB_MAKE) own-checks || status=1; \
 	  $(SUB_MAKE) eco-views THREADS=$(THREADS) || status=1; md5sum $(ECO_DIR)/pnr/final/defrag.def || status=1; \
-	  $(SUB_MAKE) eco-signoff-run || status=1; $(SUB_MAKE) eco-own-checks || status=1; \
+	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) eco-signoff-run || status=1; $(SUB_MAKE) eco-own-checks || status=1; \
 	  $(SUB_MAKE) eco2-views THREADS=$(THREADS) || status=1; md5sum $(ECO2_DIR)/pnr/final/defrag.def || status=1; \
-	  $(SUB_MAKE) eco2-signoff-run || status=1; $(SUB_MAKE) eco2-own-checks || status=1; \
+	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) eco2-signoff-run || status=1; $(SUB_MAKE) eco2-own-checks || status=1; \
 	  exit $$status
 
 # Release 2.0's model check fails as listed in signoff/pending, so it comes last in its chain.
 signoff-2.0:
 	@status=0; \
 	  $(SUB_MAKE) grade-views THREADS=$(THREADS) || status=1; md5sum $(GRADE_DIR)/pnr/final/defrag.def || status=1; \
-	  $(SUB_MAKE) grade-signoff-run || status=1; $(SUB_MAKE) grade-checks || status=1; \
+	  $(call SIGNOFF_SLOT,b) $(SUB_MAKE) grade-signoff-run || status=1; $(SUB_MAKE) grade-checks || status=1; \
 	  $(SUB_MAKE) grade-model-check || status=1; \
 	  exit $$status
 
 signoff-2.1:
 	@status=0; \
 	  $(SUB_MAKE) lowpower-views THREADS=$(THREADS) || status=1; md5sum $(LP_DIR)/pnr/final/defrag.def || status=1; \
-	  $(SUB_MAKE) lowpower-signoff-run || status=1; $(SUB_MAKE) lowpower-own-checks || status=1; \
+	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) lowpower-signoff-run || status=1; $(SUB_MAKE) lowpower-own-checks || status=1; \
 	  exit $$status
 
 signoff-2.2:
 	@status=0; \
 	  $(SUB_MAKE) respin-views THREADS=$(THREADS) || status=1; md5sum $(RS_DIR)/pnr/final/defrag.def || status=1; \
-	  $(SUB_MAKE) respin-signoff-run || status=1; $(SUB_MAKE) respin-own-checks || status=1; \
+	  $(call SIGNOFF_SLOT,b) $(SUB_MAKE) respin-signoff-run || status=1; $(SUB_MAKE) respin-own-checks || status=1; \
 	  exit $$status
 
 signoff-run:
