@@ -90,6 +90,7 @@ SIGNOFF_SLOT = flock $(BUILD)/.signoff_slot_$(1)
 .PHONY: signoff signoff-prerequisites signoff-summary $(SIGNOFF_CHAINS) signoff-run own-checks
 signoff:
 	@mkdir -p $(BUILD)
+	rm -f $(call LAYOUT_MARK,1.2) $(call LAYOUT_MARK,2.0) $(call LAYOUT_MARK,2.1)
 	$(SUB_MAKE) signoff-prerequisites THREADS=$(THREADS)
 	@status=0; $(SUB_MAKE) -k -j$(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) THREADS=$(THREADS) || status=1; \
 	  $(SUB_MAKE) signoff-summary; exit $$status
@@ -103,13 +104,19 @@ signoff-summary:
 	  python3 -c 'import json, sys; print(sys.argv[1] + ": SIGNOFF " + json.load(open(sys.argv[2]))["verdict"])' \
 	    $$name $(BUILD)/signoff/$$name/report.json 2>/dev/null || echo "$$name: no sign-off report"; done
 
+# Each release's frozen check starts from its predecessor's routed DEF, built in another chain, so a chain
+# marks its layouts done (whatever their outcome) and the next release's sign-off waits for that mark.
+LAYOUT_MARK = $(BUILD)/.layouts_done_$(1)
+WAIT_FOR_LAYOUT = while [ ! -e $(call LAYOUT_MARK,$(1)) ]; do sleep 20; done
+
 signoff-1.0:
 	@status=0; \
 	  $(SUB_MAKE) final views THREADS=$(THREADS) || status=1; md5sum $(BUILD)/pnr/final/defrag.def || status=1; \
-	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) signoff-run || status=1; $(SUB_MAKE) own-checks || status=1; \
 	  $(SUB_MAKE) eco-views THREADS=$(THREADS) || status=1; md5sum $(ECO_DIR)/pnr/final/defrag.def || status=1; \
-	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) eco-signoff-run || status=1; $(SUB_MAKE) eco-own-checks || status=1; \
 	  $(SUB_MAKE) eco2-views THREADS=$(THREADS) || status=1; md5sum $(ECO2_DIR)/pnr/final/defrag.def || status=1; \
+	  touch $(call LAYOUT_MARK,1.2); \
+	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) signoff-run || status=1; $(SUB_MAKE) own-checks || status=1; \
+	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) eco-signoff-run || status=1; $(SUB_MAKE) eco-own-checks || status=1; \
 	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) eco2-signoff-run || status=1; $(SUB_MAKE) eco2-own-checks || status=1; \
 	  exit $$status
 
@@ -117,6 +124,7 @@ signoff-1.0:
 signoff-2.0:
 	@status=0; \
 	  $(SUB_MAKE) grade-views THREADS=$(THREADS) || status=1; md5sum $(GRADE_DIR)/pnr/final/defrag.def || status=1; \
+	  touch $(call LAYOUT_MARK,2.0); $(call WAIT_FOR_LAYOUT,1.2); \
 	  $(call SIGNOFF_SLOT,b) $(SUB_MAKE) grade-signoff-run || status=1; $(SUB_MAKE) grade-checks || status=1; \
 	  $(SUB_MAKE) grade-model-check || status=1; \
 	  exit $$status
@@ -124,12 +132,14 @@ signoff-2.0:
 signoff-2.1:
 	@status=0; \
 	  $(SUB_MAKE) lowpower-views THREADS=$(THREADS) || status=1; md5sum $(LP_DIR)/pnr/final/defrag.def || status=1; \
+	  touch $(call LAYOUT_MARK,2.1); $(call WAIT_FOR_LAYOUT,2.0); \
 	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) lowpower-signoff-run || status=1; $(SUB_MAKE) lowpower-own-checks || status=1; \
 	  exit $$status
 
 signoff-2.2:
 	@status=0; \
 	  $(SUB_MAKE) respin-views THREADS=$(THREADS) || status=1; md5sum $(RS_DIR)/pnr/final/defrag.def || status=1; \
+	  $(call WAIT_FOR_LAYOUT,2.1); \
 	  $(call SIGNOFF_SLOT,b) $(SUB_MAKE) respin-signoff-run || status=1; $(SUB_MAKE) respin-own-checks || status=1; \
 	  exit $$status
 

@@ -118,7 +118,9 @@ shares release 2.1's netlist and bench, so it adds only its flow.
 it makes the sources of all releases and the netlist that 2.1 and 2.2 share
 first, then runs four chains side by side at the pinned thread count (release
 1.0 and its two ECOs, 2.0, 2.1, 2.2), with at most two sign-off runs at
-once, since four at once took the machine's 47 GB. Each chain builds its release to GDS and
+once, since four at once took the machine's 47 GB. A release's sign-off
+waits until the chain that builds its predecessor's routed DEF, which its
+frozen check reads, has finished its layouts. Each chain builds its release to GDS and
 views, prints the routed DEF checksum, runs sign-off and the own checks (scan
 shift simulation, four-state reset check, target measurements, pin,
 constraint and model checks, the assertion cases and the unchanged-register
