@@ -35,13 +35,19 @@ Sign-off
        checks in about 44 minutes on 8 threads beside other runs; every own
        check passed
    * - R74
-     - the release commit
+     - 6c85ab9
      - ``signoff run signoff/defrag_1200_lp_respin.toml --release``
-     - see the runs table
+     - SIGNOFF PASS with 30 checks, 5,889 s on 4 threads beside R75
    * - R75
-     - 841cefd (the release commit less documents)
+     - 6c85ab9
      - ``make signoff THREADS=8`` in a clean clone with an empty home folder
-     - see the runs table
+     - 10,963 s, exit 2: all six releases rebuilt with their routed DEF
+       MD5s (2.2: 2b04a154), SIGNOFF PASS for 1.0, 1.1, 1.2, 2.1 and 2.2
+       (30 checks) with their own checks. Release 2.0's sign-off failed its
+       frozen check alone, because it ran before the other chain had built
+       release 1.2's routed DEF; 643316a makes each sign-off wait for that
+       DEF, and was not run again. Release 2.0's model check fails as
+       listed.
 
 The runs of the release and what each decided are in the runs table (R69 to
 R75), with the diagnosis in the record of R69 to R75.

@@ -655,6 +655,24 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - 0
      - 0
      - DEF MD5 2b04a15404a03b7c8d3e2eafc0493d07; ``tclk`` 327.0, ``core_clk`` 306.1, mean 285.6 ps; 46,123 cells, 6,923.6 um2; LVT 4.8%, SLVT 1.8%; hold cells 1,354; power 76.3 mW
+   * - R74
+     - 6c85ab9, ``signoff run signoff/defrag_1200_lp_respin.toml --release``
+     - release run of 2.2
+     - +4.5
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; 5,889 s on 4 threads beside R75
+   * - R75
+     - 6c85ab9, ``make signoff THREADS=8`` in a clean clone with an empty home
+     - GDS of all six, sign-off and own checks of each
+     - +4.5 (2.2)
+     - 0
+     - +8.9 (2.2)
+     - 0
+     - 0
+     - 10,963 s, exit 2; all six DEF MD5s reproduced (e20bae19, 31fa194b, 9cba70dc, faaddca1, 207c622e, 2b04a154); SIGNOFF PASS for 1.0, 1.1, 1.2, 2.1, 2.2; 2.0 FAIL on its frozen check only, which ran before the chain of 1.0 had built release 1.2's DEF (fixed in 643316a, not rerun); 2.0's model check fails as listed
 
 Records
 -------

@@ -22,7 +22,7 @@ level, `defrag`, in ASAP7 with 16 SRAM macros, at 1.0625 GHz (releases 1.0 to
 | 1.2 (ECO 2) | fd5f5b2 | MATCHED held at 0 while ARMED or BRIDGED, metal only | R42 (9cba70dc) | SIGNOFF PASS (R45) |
 | 2.0 | 3e12110 | 1.2 GHz grade of release 1.2 | R54 (faaddca1) | SIGNOFF PASS (R56) |
 | 2.1 | ad51ad1 | power recovery of release 2.0 | R66 (207c622e) | SIGNOFF PASS (R67) |
-| 2.2 | see R74 | new layout of release 2.1 | R73 (2b04a154) | SIGNOFF PASS (R73); release run R74 |
+| 2.2 | 6c85ab9 | new layout of release 2.1 | R73 (2b04a154) | SIGNOFF PASS (R74) |
 
 Release 2.2 is release 2.1's netlist laid out again: same function, ports,
 pins, pin order, register map, die and 833 ps period, so it drops into
@@ -126,7 +126,7 @@ shift simulation, four-state reset check, target measurements, pin,
 constraint and model checks, the assertion cases and the unchanged-register
 proof for 2.1 and 2.2), and goes on past a failing step. A summary prints
 every checksum and verdict, and the run ends with an error while any step
-fails; release 2.0's model check fails as listed. The run from a clean checkout is recorded as R75 in the runs table.
+fails; release 2.0's model check fails as listed. From a clean checkout of 6c85ab9 it took 10,963 s on 15 cores (R75), rebuilt all six releases with their checksums and signed off all but release 2.0, whose frozen check ran before release 1.2's DEF existed; commit 643316a adds that wait and was not run again end to end.
 
 Other targets: `make respin` (release 2.2 to GDS, about 15 minutes on 8
 threads), `make respin-clock-stage` (the clock-tree stage accepted by the
