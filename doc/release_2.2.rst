@@ -170,8 +170,10 @@ under sign-off's, and the placed estimate 335.0 ps (``make correlation``).
 Power by part
 -------------
 
-Sign-off's power at TT by part (``make respin-power``), in mW: see the
-power split in the record of R69 to R75.
+The split by part on the workload, its steady window at full load and the
+moves window (``make respin-power``) was not measured: its runs were stopped
+when four sign-off runs filled the machine's memory, and were not run again.
+Only sign-off's workload figure (76.26 mW) stands.
 
 The path that limits it
 -----------------------

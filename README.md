@@ -64,7 +64,7 @@ notes.
 | Pins, order, outline | frozen | release 2.0's, 0 changes | release 2.1's, 0 changes |
 | Routing, DRC, LVS | clean | clean | 0 router markers, DRC clean on the 36 windows checked of 180, LVS clean as traced to cell pins |
 
-Release 2.2's power on the workload at 1.2 GHz is 76.3 mW at TT (R73), against release 2.1's 76.9 mW; the split by part on the workload, its steady window at full load and with a move in progress is in the run record of R69 to R75. The SRAM views are typical-only models, so timing through the
+Release 2.2's power on the workload at 1.2 GHz is 76.3 mW at TT (R73), against release 2.1's 76.9 mW; its split by part, its steady window at full load and its move window were not measured (`make respin-power` was not run to its end). The SRAM views are typical-only models, so timing through the
 macros, power and IR drop are estimates.
 
 ## What is closed and what is open
