@@ -6,10 +6,12 @@ MOVES ?= 16
 .PHONY: all ci signoff
 all: place
 
-include $(wildcard eco/*.mk)
+# ECO 3 starts from release 2.1's sources and release 2.2's layout, so it comes after both.
+include $(filter-out eco/eco3.mk,$(wildcard eco/*.mk))
 include $(wildcard grade/*.mk)
 include $(wildcard lowpower/*.mk)
 include $(wildcard respin/*.mk)
+include eco/eco3.mk
 include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 

@@ -1,0 +1,763 @@
+diff -ruN a/design.json c/design.json
+--- a/design.json
++++ c/design.json
+@@ -71,8 +71,8 @@
+       "+test=mapwrite",
+       "+test=corereset",
+       "+test=hostreset",
+-      "+test=failing",
+-      "+test=jump",
++      "+test=failing +then=bridgecycle,bridgelate,bridgepassed",
++      "+test=jump +then=armmismatch",
+       "+test=regs",
+       "+test=contexts +then=rearm"
+     ],
+diff -ruN a/rtl/defrag_move_ctrl.sv c/rtl/defrag_move_ctrl.sv
+--- a/rtl/defrag_move_ctrl.sv
++++ c/rtl/defrag_move_ctrl.sv
+@@ -342,6 +342,8 @@
+                            compare_mfn[1] == switch_mfn_q,
+                            compare_mfn[0] == switch_mfn_q}) != '0;
+ 
++    // A compare that reaches an ARMED context decides no switch, because the
++    // switch multiframe still reads 0 until the bridge cycle has loaded it.
+     always_ff @(posedge context_clk) begin
+       if (!reset_n) begin
+         mismatch_count_q <= '0;
+@@ -350,7 +352,7 @@
+       end else begin
+         mismatch_count_q <= mismatch_count;
+         match_count_q <= match_count;
+-        switch_seen_q <= switch_read;
++        switch_seen_q <= switch_read && state_q != STATE_ARMED;
+       end
+     end
+ 
+diff -ruN a/tb/README.rst c/tb/README.rst
+--- a/tb/README.rst
++++ c/tb/README.rst
+@@ -33,7 +33,7 @@
+      - Bench file order, and one line of plusargs for each run.
+    * - ``runs_pending.txt``
+      - Runs that check behaviour the design does not have yet. They are
+-       kept out of ``runs.txt`` and ``design.json``.
++       kept out of ``runs.txt`` and ``design.json``. It is empty at present.
+ 
+ The bench is built with ``rtl/files.f``, the two macro models, the kit's
+ clock-gate cell model and ``tb/files.f``. Each line of ``runs.txt`` is one
+@@ -41,9 +41,10 @@
+ with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops it after 60 us of
+ simulated time. ``+seed=N`` changes the noise on idle lanes and the bus, and
+ ``+debug`` prints the model's state changes. ``+then=NAME`` runs a second
+-test after the first in the same run, from both resets with the lanes idle.
+-Sign-off takes twelve runs at most, so the rearm test follows contexts in one
+-run, and ``+test=rearm`` runs it alone.
++test after the first in the same run, from both resets with the lanes idle,
++and ``+then=NAME,NAME`` runs several in that order. Sign-off takes twelve runs
++at most, so the rearm test follows contexts, the three bridge tests follow
++failing and armmismatch follows jump. ``+test=NAME`` runs any of them alone.
+ 
+ What is checked
+ ---------------
+@@ -87,24 +88,41 @@
+ and up to 9 ns into the reset), holds either value until the bench reads it
+ back, and the model takes the value read if it is one of the two.
+ 
++A switch read close to the bridge is the one state choice that the model
++leaves open. A read of the switch multiframe within 12 cycles of the bridge
++may reach the context while it is still ARMED, where it decides nothing, or
++in BRIDGED, where it fails the move with result 2, and within 12 cycles of
++the alignment it may come before or after it. When the alignment finds the
++switch passed (result 3) and such a read may have come between the bridge
++cycle and the alignment, the move ends in FAILED with event MISSED either
++way. The model then leaves the result and the aligning MFN open and takes
++them from the next ``CTX_STATUS`` read, as it does for a cut VERIFY write.
++The scenario's intent says which result the run expects, and a result still
++open at the end fails the run. Any other switch read close to a state change
++is an ambiguous stimulus.
++
+ Moves are watched from ALIGNED to VERIFIED where the cycle matters: their
+ ``CTX_STATUS`` and ``CTX_COUNT`` are read back to back, so a design that
+ verifies an overhead read early or late fails.
+ 
+-MATCHED is held at 0 from ARM through ARMED and BRIDGED, and in ALIGNED
+-until the compares start 128 advances after the alignment. The model clears
+-both counters when the ARM completes and compares nothing of its own for a
+-context in ARMED, so a match that the design adds after the ARM fails the
+-next ``CTX_COUNT`` read. MISMATCHES is not held. A read made from 12 cycles
+-before the ARM's address phase up to its completion may still be compared
+-after the clear, so every such read that may differ, behind the guard of the
+-previous life, raises the upper bound of MISMATCHES by one from the ARM on.
+-The bound then stays until the compares start. A context in IDLE or FAILED keeps the guard it had when it
+-left ALIGNED or VERIFIED (open, closed, or either within 12 advances of the
+-compare start), and every entry that the table gives it is compared behind
+-that guard. The counters are judged in every state but SWITCHED, and not after
+-a switch until the next ARM, because the standby half of the entries is then
+-open. While a RELEASE or a table write may land, a read may or may not be
++Both counters are held at 0 from ARM through ARMED and BRIDGED, and in
++ALIGNED until the compares start 128 advances after the alignment. MISMATCHES
++is held as MATCHED from release 2.3 on. The model clears both counters when
++the ARM completes and compares nothing of its own for a context in ARMED, so
++a match or a mismatch that the design adds after the ARM fails the next
++``CTX_COUNT`` read. That covers the compares of reads made before the ARM
++behind the guard of the previous life, which still reach the context in the
++ARM cycle and up to three cycles after it. The model notes every such read
++from 11 cycles before the ARM's address phase up to its completion (the read
++12 cycles before has already been judged when the request is worked off), so
++a scenario can tell that it had them.
++
++A context in IDLE or FAILED keeps the guard it had when it left ALIGNED or
++VERIFIED (open, closed, or either within 12 advances of the compare start),
++and every entry that the table gives it is compared behind that guard. The
++counters are judged in every state but SWITCHED, and not after a switch
++until the next ARM, because the standby half of the entries is then open.
++While a RELEASE or a table write may land, a read may or may not be
+ compared, and the model keeps both counts.
+ 
+ Runs
+@@ -190,11 +208,40 @@
+        overhead included, never verify (MISSED), and equal copies verify at
+        MATCHED 1.
+      - DR-10, events close together, VERIFY 0 held as 1
++   * - bridgecycle
++     - Follows failing in the same run. A 20-slot client moves with delta
++       +60 at D = 66, bridged in multiframe 0 with switch multiframe 5, so
++       owned overhead blocks with MFN 0 are read from ten cycles before the
++       bridge shows to nine after it. The move aligns, verifies and switches.
++     - Switch check off in ARMED, bridge cycle included
++   * - bridgelate
++     - Follows bridgecycle. The same move with switch multiframe 0. It fails
++       with result 2 in BRIDGED on the first owned MFN 0 read after the
++       bridge cycle, before the alignment.
++     - Switch multiframe reached by the bridge cycle is not lost
++   * - bridgepassed
++     - Follows bridgelate. A two-slot client on positions 17 (ordinal 0) and
++       9 (ordinal 1) with switch multiframe 0. Its ordinal 1 block with MFN 0
++       is read in the cycle before the bridge shows and compared in the
++       bridge cycle, and its ordinal 0 block is compared after the
++       alignment. It fails with result 3.
++     - Switch found passed at alignment after a bridge-cycle read
+    * - jump
+      - Reference lane 2 slips one row forward (no jump), forty rows forward
+        just before phase 0 and thirty rows back just after it (both jump).
+        Another lane slips two rows. 10% gaps.
+      - POINTER_JUMP and its guard
++   * - armmismatch
++     - Follows jump in the same run. The set-up and first life of rearm,
++       then the entries are owned again in IDLE on four lanes behind the open
++       guard, and the context is armed while every read has differed for 20
++       rows. Every read from 11 cycles before the ARM's address phase to its
++       completion must differ behind that guard, so that a differing compare
++       reaches the context in the ARM cycle wherever it falls. ``CTX_COUNT``
++       reads 0 in ARMED, BRIDGED and ALIGNED up to the compare start
++       (releases up to 2.2 show 12 mismatches). The life then fails with
++       result 2 at its switch multiframe and counts on in FAILED.
++     - MISMATCHES held from the ARM cycle through BRIDGED
+    * - regs
+      - Reset values, read-write fields, context commands, read-only and
+        unmapped addresses, every malformed size and alignment, ignored
+@@ -229,10 +276,10 @@
+        ALIGNED (0), after the compare start (mismatches only), and twice in
+        FAILED, where the switch multiframe ends each life (result 2). A third
+        life at VERIFY 1 is armed while the copies differ from 20 rows
+-       before the ARM on, so MATCHED must read 0 in ARMED while late
+-       mismatches may be counted (release 1.2 shows 12).
+-     - MATCHED held in ARMED and BRIDGED, late mismatches, return from
+-       VERIFIED, counting in IDLE and FAILED
++       before the ARM on, as in armmismatch, so both counters must read 0 in
++       ARMED.
++     - Both counters held in ARMED and BRIDGED, return from VERIFIED,
++       counting in IDLE and FAILED
+ 
+ Each run enables a different set of event bits in ``IRQ_ENABLE``, so the irq
+ check exercises every gate. DR-7 and DR-8 are settled by synthesis and
+@@ -262,24 +309,73 @@
+ after its alignment. On the host side, logical slots 40 to 79 repeat the
+ pairs of 0 to 39, as the quad moves of the contexts run do.
+ 
+-Pending runs
+-------------
++For MISMATCHES the position of the ARM needs no such care. In armmismatch and
++the third rearm life every read around the ARM differs on four owned entries,
++and the test fails unless the model has seen a surely differing compare in
++every cycle from 11 before the ARM's address phase to its completion.
++Whichever cycle carries the ARM out, a differing compare of a read made
++before it reaches the context in that cycle. On release 2.2 at 0.833 ns the
++ARM cycle and the two cycles after it each bring four, and ``CTX_COUNT``
++reads 12 mismatches in ARMED.
++
++Switch check at the bridge
++--------------------------
++
++The switch multiframe is loaded in the cycle in which the bridge is seen and
++reads 0 from ARM until then. Releases up to 2.2 compared every owned overhead
++block read with it whatever the state, so a compare of an MFN 0 block that
++reached the context in the bridge cycle failed a correct move with result 2
++in its first cycle in BRIDGED. From release 2.3 a compare that reaches an
++ARMED context decides nothing, the bridge cycle included. A switch
++multiframe that the read side has already reached by then is not lost: the
++next owned read of it fails the move in BRIDGED or ALIGNED, and if none
++comes before the alignment, the alignment finds the switch passed.
++
++The three bridge runs share one layout. At D = 66 the client moves from lane
++0 to lane 1 with delta +60, its ordinal 0 on position 17, and the far end
++bridges from multiframe 0. The new copy's first ordinal-0 block with BRG = 1
++(label 163857) arrives when the pointer reads label 163850, so the owned MFN
++0 block on position p is read p - 10 cycles after the bridge shows. On
++release 2.3 a compare reaches the context five cycles after the advance and
++the bridge is seen four cycles after its block arrives, so the read made in
++the cycle before the bridge shows is compared in the bridge cycle, and the
++alignment comes three cycles after the bridge cycle.
++
++.. list-table::
++   :header-rows: 1
+ 
+-``runs_pending.txt`` holds the bridgecycle run. The specification lists the
+-switch check in the bridge cycle as a known fault of releases 1.0 to 1.2,
+-and the run expects the intended behaviour. It covers a design that
+-compares every owned overhead block read with the switch multiframe whatever
+-the state, while the switch multiframe still holds 0 from ARM in the cycle in
+-which the bridge is seen. The run moves a 20-slot client with
+-delta +60 at D = 66, bridged in multiframe 0, so that owned overhead blocks
+-with MFN 0 are read from ten cycles before the bridge to nine after it. It
+-expects the move to align, verify and switch at its switch multiframe 5,
+-because a read made while the move is ARMED, the bridge cycle included,
+-decides nothing. A design that takes such a read as the switch fails the move
+-with result 2 in its first cycle in BRIDGED, and the run fails on the status
+-and on the MISSED event. Releases 1.1 and 1.2 both fail it, and the same move
+-bridged in multiframe 1 passed on both. The run moves to ``runs.txt`` once
+-the fault is corrected.
++   * - Run
++     - Slots
++     - SMF
++     - Releases up to 2.2
++     - Release 2.3
++   * - bridgecycle
++     - 20
++     - 5
++     - FAILED, result 2
++     - SWITCHED
++   * - bridgelate
++     - 20
++     - 0
++     - FAILED, result 2
++     - FAILED, result 2
++   * - bridgepassed
++     - 2
++     - 0
++     - FAILED, result 2
++     - FAILED, result 3
++
++A one-slot client cannot have its own MFN 0 read in the bridge cycle. The
++window puts the new copy's block of a label at least five rows ahead of the
++read of that label on the old copy, and the next ordinal-0 block is a
++multiframe later, so bridgepassed uses two slots and reads its ordinal 1 in
++the cycle before the bridge shows. Its ordinal 0 is read seven cycles after
++the bridge shows and compared after the alignment.
++
++bridgelate and bridgepassed lie inside the model's tolerance, so their
++results come from the scenario's intent and hold for the timing of release
++2.3. They were checked at 0.833 and 0.941 ns. bridgecycle is judged by the
++model alone, because no read of its switch multiframe comes near the bridge.
+ 
+ Not checked
+ -----------
+@@ -303,6 +399,10 @@
+   verification and carries the switch multiframe.
+ - The exact cycle of internal actions. Events are judged within 60 ns, and
+   register values over the access window.
++- Whether a read of the switch multiframe within 12 cycles of the bridge is
++  compared in ARMED or in BRIDGED, where the alignment then finds the switch
++  passed. The model allows result 2 or 3, and only the intents of
++  bridgelate and bridgepassed pin the result.
+ 
+ Mutants
+ -------
+@@ -313,3 +413,9 @@
+ follows it as well, and events are detected as the difference of the two, so
+ no port sees a change.
+ 
++Holding MISMATCHES in ARMED alone, and not in BRIDGED, cannot be caught
++either. Reads made after the ARM carry the closed guard, so a compare that
++counts can reach a BRIDGED context only if the bridge is seen within two
++cycles of the ARM, inside its access, which the model reports as an
++ambiguous stimulus.
++
+diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
+--- a/tb/defrag_model.sv
++++ c/tb/defrag_model.sv
+@@ -122,13 +122,23 @@
+   bit cx_cmd_release [16];
+   longint cx_cmd_adv [16];                 // advances when the pending command began
+ 
+-  // Reads made shortly before an ARM may be compared after its clear. Those
+-  // that may differ can add to MISMATCHES, never to MATCHED.
++  // Reads made shortly before an ARM may be compared after its clear. They add
++  // to neither counter, but a scenario needs to know that it had them.
+   int cx_late_from [16];                   // first read that may be compared late, else NEVER
+   int cx_late_until [16];                  // last such read once the ARM is made, NEVER while it is pending
+-  int cx_late_count [16];                  // reads in that window that may differ
++  int cx_late_count [16];                  // compares in that window that may differ
++  int cx_late_rows [16];                   // read cycles in that window with a compare that surely differs
++  int cx_late_row_cyc [16];
+   int cx_late_guard [16];                  // guard those reads were compared behind
+-  int cx_arm_serial [16];                  // first context note made from the ARM on
++
++  // Switch reads close to the bridge
++  int cx_bridge_cyc [16];                  // cycle in which the bridge showed at the port, NEVER before
++  int cx_passed_cyc [16];                  // alignment that found the switch passed, else NEVER
++  int cx_passed_serial [16];               // first context note made from then on
++  bit cx_result_open [16];                 // FAILED with result 2 or 3, until CTX_STATUS is read
++  int cx_near_reads [16];                  // switch reads that leave the result open
++  int cx_near_first [16];                  // their cycles from the bridge
++  int cx_near_last [16];
+ 
+   // newest ordinal-0 overhead of each client, whatever the contexts
+   int cl_old_cyc [128];
+@@ -341,8 +351,14 @@
+       cx_late_from[m] = NEVER;
+       cx_late_until[m] = -NEVER;
+       cx_late_count[m] = 0;
++      cx_late_rows[m] = 0;
++      cx_late_row_cyc[m] = -NEVER;
+       cx_late_guard[m] = 0;
+-      cx_arm_serial[m] = 0;
++      cx_bridge_cyc[m] = NEVER;
++      cx_passed_cyc[m] = NEVER;
++      cx_passed_serial[m] = 0;
++      cx_result_open[m] = 0;
++      cx_near_reads[m] = 0;
+       so_valid[m] = 0;
+       sn_valid[m] = 0;
+       ctx_note(m);
+@@ -457,11 +473,12 @@
+       ST_ALIGNED, ST_VERIFIED, ST_SWITCHED: mask |= 32'hFFFF_FF00;
+       ST_FAILED: begin
+         mask |= 32'h00FF_0000;
+-        if (cx_result[m] == 3) mask |= 32'hFF00_0000;
++        if (cx_result[m] == 3 && !cx_result_open[m]) mask |= 32'hFF00_0000;
+         if (cx_result[m] == 2 && cx_aligned[m]) mask |= 32'hFFFF_0000;
+       end
+       default: ;
+     endcase
++    if (cx_result_open[m]) mask &= 32'hFFFF_FFCF;
+     return mask;
+   endfunction
+ 
+@@ -494,20 +511,32 @@
+     if (hs_n[m] < HISTORY) hs_n[m]++;
+   endfunction
+ 
+-  // A late mismatch may reach the design's counter in any cycle from the ARM
+-  // on, so every note since the ARM allows it, including those already made.
+-  function automatic void late_mismatch(int m);
+-    int since_arm;
++  function automatic void late_compare(int m, int t, bit sure);
+     cx_late_count[m]++;
+-    if (cx_late_until[m] == NEVER) return;
+-    since_arm = hs_serial[m] - cx_arm_serial[m];
+-    if (since_arm > hs_n[m]) since_arm = hs_n[m];
+-    for (int k = 0; k < since_arm; k++) begin
++    if (sure && t != cx_late_row_cyc[m]) begin
++      cx_late_rows[m]++;
++      cx_late_row_cyc[m] = t;
++    end
++  endfunction
++
++  // A switch read that may have come after the bridge cycle and before the
++  // alignment, which found the switch passed. Either way the move ends in
++  // FAILED with event MISSED, so the result is left open, in the notes made
++  // since the alignment as well, and taken from the next CTX_STATUS read.
++  function automatic void result_open(int m, int t);
++    int since;
++    cx_near_reads[m]++;
++    if (cx_near_reads[m] == 1) cx_near_first[m] = t - cx_bridge_cyc[m];
++    cx_near_last[m] = t - cx_bridge_cyc[m];
++    if (cx_result_open[m]) return;
++    cx_result_open[m] = 1;
++    since = hs_serial[m] - cx_passed_serial[m];
++    if (since > hs_n[m]) since = hs_n[m];
++    for (int k = 0; k < since; k++) begin
+       int i;
+       i = (hs_head[m] + HISTORY - 1 - k) % HISTORY;
+-      if (hs_count_hi[m][i][31:16] != 16'hFFFF) hs_count_hi[m][i][31:16] = hs_count_hi[m][i][31:16] + 16'd1;
++      hs_mask[m][i] &= 32'h00FF_FFCF;
+     end
+-    if (cx_mism_hi[m] < 65535) cx_mism_hi[m]++;
+     ctx_note(m);
+   endfunction
+ 
+@@ -731,6 +760,7 @@
+         if (cx_state[m] == ST_ARMED && data[95]) begin
+           if (cx_cmd_pending[m]) unclear($sformatf("context %0d bridges while a command is pending", m));
+           cx_smf[m] = int'(data[103:96]);
++          cx_bridge_cyc[m] = cyc;
+           set_state(m, ST_BRIDGED);
+           ctx_event(m, EV_BRIDGE, cyc);
+         end
+@@ -770,6 +800,8 @@
+       ctx_event(m, EV_REFUSED, cyc);
+     end else if (smf_passed(cx_smf[m], so_mfn[m])) begin
+       cx_result[m] = 3;
++      cx_passed_cyc[m] = cyc;
++      cx_passed_serial[m] = hs_serial[m];
+       set_state(m, ST_FAILED);
+       ctx_event(m, EV_MISSED, cyc);
+     end else begin
+@@ -932,7 +964,8 @@
+   // A context at rest decides nothing, but entries that the table still gives
+   // it are compared behind the guard it kept. Either table value counts while a
+   // write or a RELEASE of the entry may land. Reads close to an ARM are also
+-  // compared here, for the MISMATCHES that they may add after its clear.
++  // compared here. They add nothing after its clear, but are noted for the
++  // scenario.
+   function automatic void count_at_rest(int n, int row, int t);
+     logic [12:0] choice [2];
+     int choices;
+@@ -963,7 +996,8 @@
+                       pair_match, pair_differ);
+         ctx_note(m);
+       end
+-      if (late && pair_differ) late_mismatch(m);
++      if (late && pair_differ)
++        late_compare(m, t, late_guard(m) == 1 && compared == choices && !pair_match && !release_pending(m, t));
+     end
+   endfunction
+ 
+@@ -1039,6 +1073,7 @@
+       bit not_switch;
+       bit compare_sure;
+       bit compare_maybe;
++      bit passed;
+       longint since_align;
+       n = POSITIONS * o + position;
+       count_at_rest(n, row, t);
+@@ -1046,7 +1081,8 @@
+       m = int'(tbl[n][11:8]);
+       if (m >= moves) continue;
+       state = cx_state[m];
+-      if (state != ST_BRIDGED && state != ST_ALIGNED && state != ST_VERIFIED) continue;
++      passed = (state == ST_FAILED) && (cx_passed_cyc[m] != NEVER) && (t <= cx_passed_cyc[m] + LAG);
++      if (state != ST_BRIDGED && state != ST_ALIGNED && state != ST_VERIFIED && !passed) continue;
+       if (!tbl[n][6]) continue;
+       if (in_window(t, tbl_t0[n], tbl_t1[n]) && tbl_prev[n] != tbl[n])
+         unclear($sformatf("table entry %0d of context %0d changes while it is read", n, m));
+@@ -1080,6 +1116,13 @@
+         if (active_blocks[a][127:112] == MARKER && int'(active_blocks[a][111:104]) == cx_smf[m]) is_switch = 1;
+         else not_switch = 1;
+ 
++      // A compare that reaches the context while it is still ARMED decides no
++      // switch. The bridge may be seen up to LAG cycles after it showed.
++      if (t + LAG <= cx_bridge_cyc[m]) begin
++        is_switch = 0;
++        not_switch = 0;
++      end
++
+       compare_sure = 0;
+       compare_maybe = 0;
+       if ((state == ST_ALIGNED || state == ST_VERIFIED) && cx_aligned[m]) begin
+@@ -1126,7 +1169,9 @@
+ 
+       if (is_switch && not_switch)
+         unclear($sformatf("context %0d switch read of slot %0d holds an open row", m, n));
+-      if (is_switch) begin
++      if (is_switch && passed) begin
++        if (t + LAG > cx_bridge_cyc[m]) result_open(m, t);
++      end else if (is_switch) begin
+         if (cx_last_change[m] > t - LAG && cx_last_change[m] != cyc)
+           unclear($sformatf("context %0d switch read close to its last change", m));
+         if (state == ST_VERIFIED) begin
+@@ -1610,9 +1655,12 @@
+       cx_cmd_t0[m] = start;
+       cx_cmd_release[m] = (data[9:8] == 2'd2);
+       cx_cmd_adv[m] = adv_total;
+-      cx_late_from[m] = (data[9:8] == 2'd1 && cx_state[m] == ST_IDLE) ? start - LAG : NEVER;
++      // A read LAG cycles before the address phase has been judged before the request is worked off.
++      cx_late_from[m] = (data[9:8] == 2'd1 && cx_state[m] == ST_IDLE) ? start - LAG + 1 : NEVER;
+       cx_late_until[m] = NEVER;
+       cx_late_count[m] = 0;
++      cx_late_rows[m] = 0;
++      cx_late_row_cyc[m] = -NEVER;
+     end
+   endfunction
+ 
+@@ -1759,10 +1807,13 @@
+       cx_matched_lo[m] = 0;
+       cx_matched_hi[m] = 0;
+       cx_mism_lo[m] = 0;
+-      cx_mism_hi[m] = (cx_late_count[m] < 65535) ? cx_late_count[m] : 65535;
++      cx_mism_hi[m] = 0;
+       cx_late_guard[m] = late_guard(m);
+       cx_late_until[m] = cyc;
+-      cx_arm_serial[m] = hs_serial[m];
++      cx_bridge_cyc[m] = NEVER;
++      cx_passed_cyc[m] = NEVER;
++      cx_result_open[m] = 0;
++      cx_near_reads[m] = 0;
+       cx_aligned[m] = 0;
+       so_valid[m] = 0;
+       sn_valid[m] = 0;
+@@ -1843,6 +1894,16 @@
+                  value[31:16] >= hs_count_lo[m][i][31:16] && value[31:16] <= hs_count_hi[m][i][31:16]) ok = 1;
+       end
+     end
++    if (ok && !count_word && cx_result_open[m] && (value[2:0] == 3'(ST_FAILED) || value[2:0] == 3'(ST_IDLE))) begin
++      if (value[5:4] < 2'd2) begin
++        fail($sformatf("CTX_STATUS[%0d] reads %h, expected result 2 or 3", m, value));
++      end else begin
++        cx_result[m] = int'(value[5:4]);
++        cx_result_open[m] = 0;
++        ctx_note(m);
++        if ((value & ctx_status_mask(m)) != (ctx_status_word(m) & ctx_status_mask(m))) ok = 0;
++      end
++    end
+     if (!ok) begin
+       if (!count_word)
+         fail($sformatf("CTX_STATUS[%0d] reads %h, expected %h under mask %h", m, value,
+diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
+--- a/tb/defrag_tb.sv
++++ c/tb/defrag_tb.sv
+@@ -706,6 +706,7 @@
+   task automatic expect_outcome(int i);
+     int m;
+     m = mv_ctx[i];
++    if (u_model.cx_result_open[m]) fail($sformatf("move %0d result 2 or 3 never read back", i));
+     if (u_model.cx_state[m] != mv_expect_state[i] ||
+         (mv_expect_state[i] == ST_FAILED && u_model.cx_result[m] != mv_expect_result[i]))
+       fail($sformatf("move %0d ends in state %0d result %0d, scenario meant %0d result %0d", i,
+@@ -2312,6 +2313,7 @@
+     longint differ_label;
+     int verified;
+     int mismatches;
++    int window;
+     logic [31:0] value;
+     reg_write(A_VERIFY, 32'(count));
+     reg_check(A_VERIFY);
+@@ -2337,9 +2339,15 @@
+     if (!differ_at_arm) rearm_differ(align_label - 10, 64'h7FFF_FFFF_FFFF);
+     wait_cycles(14);
+     if (differ_at_arm) begin
+-      if (u_model.cx_late_count[ra_ctx] == 0) fail("scenario meant differing reads in flight at the ARM");
++      // Whichever cycle of the access carries the ARM out, a differing compare
++      // of a read made before it reaches the context in that very cycle.
++      window = u_model.cx_late_until[ra_ctx] - u_model.cx_late_from[ra_ctx] + 1;
++      $display("INFO context %0d: %0d of the %0d reads from %0d cycles before the ARM's address phase to its completion differ behind the open guard",
++               ra_ctx, u_model.cx_late_rows[ra_ctx], window, u_model.cx_cmd_t0[ra_ctx] - u_model.cx_late_from[ra_ctx]);
++      if (u_model.cx_late_rows[ra_ctx] != window)
++        fail("scenario meant a differing compare in every cycle in which the ARM may be carried out");
+       reg_read(A_CTX + 12'(16 * ra_ctx + 8), value);
+-      $display("INFO context %0d in ARMED after %0d differing reads close to the ARM: MATCHED %0d MISMATCHES %0d",
++      $display("INFO context %0d in ARMED after %0d differing compares close to the ARM: MATCHED %0d MISMATCHES %0d",
+                ra_ctx, u_model.cx_late_count[ra_ctx], value[15:0], value[31:16]);
+     end else begin
+       reg_check(A_CTX + 12'(16 * ra_ctx + 8));
+@@ -2378,7 +2386,7 @@
+     check_move(0);
+   endtask
+ 
+-  task automatic test_rearm();
++  task automatic rearm_setup();
+     boot(RA_DELAY, 0);
+     ra_ctx = moves - 1;
+     mv_ctx[0] = ra_ctx;
+@@ -2392,6 +2400,10 @@
+     setup_traffic(64'd163840 + 900, 0, 0, 0, 0);
+     wait_rows(300);
+     rearm_first();
++  endtask
++
++  task automatic test_rearm();
++    rearm_setup();
+     rearm_idle(2);
+     rearm_again(1, 0);
+     rearm_idle(4);
+@@ -2402,33 +2414,59 @@
+     check_events();
+   endtask
+ 
++  // MISMATCHES HELD FROM ARM
++  // The life after the first is armed while every read differs on four owned
++  // entries behind the open guard of the first, so compares of reads made
++  // before the ARM reach the context in the ARM cycle and in ARMED. CTX_COUNT
++  // must read 0 in ARMED, BRIDGED and ALIGNED up to the compare start.
++  task automatic test_armmismatch();
++    rearm_setup();
++    rearm_idle(4);
++    rearm_again(1, 1);
++    wait_rows(ROWS);
++    check_events();
++  endtask
++
+   // BRIDGE CYCLE
+-  // A 20-slot client on lane 0 moves to lane 1 with delta +60 at D = 66, its
+-  // ordinal 0 on position 17. The new copy's first overhead block with BRG = 1
+-  // (label 163857, MFN 0) arrives when the pointer reads label 163850, so owned
+-  // overhead blocks with MFN 0 are read from ten cycles before the bridge to
+-  // nine after it. The switch multiframe is 5.
+-  task automatic test_bridgecycle();
++  // A client on lane 0 moves to lane 1 with delta +60 at D = 66, its ordinal 0
++  // on position 17. The new copy's first overhead block with BRG = 1 (label
++  // 163857, MFN 0) arrives when the pointer reads label 163850, so an owned
++  // overhead block with MFN 0 on position p is read p - 10 cycles after the
++  // bridge shows. The 20-slot client has one on every position, from ten
++  // cycles before the bridge to nine after it. The two-slot client has its
++  // ordinal 1 on position 9, read in the cycle before the bridge shows, and
++  // its own ordinal 0 read seven cycles after it.
++  localparam int BC_CTX = 3;
++  localparam int BC_CLIENT = 7;
++
++  task automatic bridge_cycle(int slots, int smf, int state, int result);
++    int ordinal_of [POSITIONS];
+     longint label;
+     boot(66, 0);
+-    mv_ctx[0] = 3;
+-    mv_client[0] = 7;
++    mv_ctx[0] = BC_CTX;
++    mv_client[0] = BC_CLIENT;
+     mv_old_offset[0] = 0;
+     mv_delta[0] = 60;
+     mv_verify_at[0] = 0;
+-    mv_expect_state[0] = ST_SWITCHED;
+-    mv_expect_result[0] = 0;
++    mv_expect_state[0] = state;
++    mv_expect_result[0] = result;
++    for (int p = 0; p < POSITIONS; p++) ordinal_of[p] = (slots == POSITIONS) ? (p + 3) % POSITIONS : -1;
++    if (slots != POSITIONS) begin
++      ordinal_of[17] = 0;
++      ordinal_of[9] = 1;
++    end
+     for (int p = 0; p < POSITIONS; p++) begin
++      if (ordinal_of[p] < 0) continue;
+       reserved[POSITIONS + p] = 1;
+-      place(7, 0, p, (p + 3) % POSITIONS, 0);
+-      cfg_smap[POSITIONS + p] = {7'd7, 7'((p + 3) % POSITIONS)};
++      place(BC_CLIENT, 0, p, ordinal_of[p], 0);
++      cfg_smap[POSITIONS + p] = {7'(BC_CLIENT), 7'(ordinal_of[p])};
+     end
+-    fill_bystanders(2, 0);
+-    fill_bystanders(3, 0);
++    for (int l = 0; l < LANES; l++) fill_bystanders(l, 0);
+     setup_traffic(64'd163840 - 1000, 0, 0, 0, 0);
+     wait_rows(300);
+     for (int p = 0; p < POSITIONS; p++) begin
+-      cfg_table[p] = table_word(0, 1, 1, 1, mv_ctx[0], 1);
++      if (ordinal_of[p] < 0) continue;
++      cfg_table[p] = table_word(0, 1, 1, 1, BC_CTX, 1);
+       reg_write(A_TABLE + 12'(4 * p), {19'h0, cfg_table[p]});
+     end
+     move_arm(0);
+@@ -2436,22 +2474,49 @@
+     label = 64'd163840;
+     if (lane0_phase() > label) fail("set-up took too long for the bridge at multiframe 0");
+     for (int p = 0; p < POSITIONS; p++)
+-      u_demapper.assign_slot_at(POSITIONS + p, 7, (p + 3) % POSITIONS, 60, 0, label);
+-    u_demapper.set_bridge(7, label, 64'h7FFF_FFFF_FFFF, 5);
++      if (ordinal_of[p] >= 0) u_demapper.assign_slot_at(POSITIONS + p, BC_CLIENT, ordinal_of[p], 60, 0, label);
++    u_demapper.set_bridge(BC_CLIENT, label, 64'h7FFF_FFFF_FFFF, smf);
+     wait_reach(0, ST_BRIDGED, 4000);
+-    $display("INFO bridge seen with the read pointer at %0d, MFN 0 overhead read from 0 to 19", u_model.pointer);
++    $display("INFO bridge seen with the read pointer at %0d, switch multiframe %0d", u_model.pointer, smf);
++    if (state == ST_FAILED) wait_reach(0, ST_FAILED, 4000);
+     settle();
+     check_move(0);
+     check_events();
+-    if (u_model.cx_mfn[mv_ctx[0]] != 0 || u_model.cx_smf[mv_ctx[0]] != 5)
+-      fail("scenario meant the move to align at MFN 0 with switch multiframe 5");
+-    wait_reach(0, ST_SWITCHED, 4000);
+-    settle();
+-    check_move(0);
++    if (u_model.sn_mfn[BC_CTX] != 0 || u_model.cx_smf[BC_CTX] != smf)
++      fail($sformatf("scenario meant the move to be bridged at MFN 0 with switch multiframe %0d", smf));
++    if (state == ST_SWITCHED) begin
++      if (u_model.cx_mfn[BC_CTX] != 0) fail("scenario meant the move to align at MFN 0");
++      wait_reach(0, ST_SWITCHED, 4000);
++      settle();
++      check_move(0);
++    end else begin
++      if (u_model.cx_near_reads[BC_CTX] == 0)
++        fail("scenario meant owned reads of the switch multiframe close to the bridge");
++      $display("INFO %0d owned reads of the switch multiframe from %0d to %0d cycles after the bridge showed, result %0d read back",
++               u_model.cx_near_reads[BC_CTX], u_model.cx_near_first[BC_CTX], u_model.cx_near_last[BC_CTX],
++               u_model.cx_result[BC_CTX]);
++    end
+     expect_outcome(0);
+     check_events();
+   endtask
+ 
++  // Switch multiframe 5: the move aligns, verifies and switches.
++  task automatic test_bridgecycle();
++    bridge_cycle(POSITIONS, 5, ST_SWITCHED, 0);
++  endtask
++
++  // Switch multiframe 0: the first owned MFN 0 read after the bridge cycle
++  // fails the move in BRIDGED, before the alignment.
++  task automatic test_bridgelate();
++    bridge_cycle(POSITIONS, 0, ST_FAILED, 2);
++  endtask
++
++  // Switch multiframe 0 on the two-slot client: the read in the bridge cycle
++  // decides nothing, and the alignment finds the switch passed.
++  task automatic test_bridgepassed();
++    bridge_cycle(2, 0, ST_FAILED, 3);
++  endtask
++
+   // REGISTER PATTERNS
+   // Every table entry, write offset and map word is written with a pattern
+   // and read back, then with the pattern inverted, so each bit of each entry
+@@ -2790,7 +2855,10 @@
+       "regs": test_regs();
+       "contexts": test_contexts();
+       "rearm": test_rearm();
++      "armmismatch": test_armmismatch();
+       "bridgecycle": test_bridgecycle();
++      "bridgelate": test_bridgelate();
++      "bridgepassed": test_bridgepassed();
+       default: fail($sformatf("unknown test %s", name));
+     endcase
+   endtask
+@@ -2835,13 +2903,21 @@
+     $display("INFO test %s seed %0d core period %0.3f ns", test, seed, period_ns);
+     run_test(test);
+ 
+-    // A second test in the same run starts from both resets with the lanes idle.
++    // Each further test in the same run starts from both resets with the lanes idle.
+     if ($value$plusargs("then=%s", next)) begin
+-      u_demapper.set_running(0);
+-      u_demapper.set_gaps(0, 0, 0, 0);
+-      wait_cycles(40);
+-      $display("INFO test %s follows", next);
+-      run_test(next);
++      while (next.len() > 0) begin
++        string name;
++        int comma;
++        comma = 0;
++        while (comma < next.len() && next[comma] != ",") comma++;
++        name = next.substr(0, comma - 1);
++        next = (comma < next.len()) ? next.substr(comma + 1, next.len() - 1) : "";
++        u_demapper.set_running(0);
++        u_demapper.set_gaps(0, 0, 0, 0);
++        wait_cycles(40);
++        $display("INFO test %s follows", name);
++        run_test(name);
++      end
+     end
+     wait_cycles(40);
+     finish_run();
+diff -ruN a/tb/runs.txt c/tb/runs.txt
+--- a/tb/runs.txt
++++ c/tb/runs.txt
+@@ -6,7 +6,7 @@
+ +test=mapwrite
+ +test=corereset
+ +test=hostreset
+-+test=failing
+-+test=jump
+++test=failing +then=bridgecycle,bridgelate,bridgepassed
+++test=jump +then=armmismatch
+ +test=regs
+ +test=contexts +then=rearm
+diff -ruN a/tb/runs_pending.txt c/tb/runs_pending.txt
+--- a/tb/runs_pending.txt
++++ c/tb/runs_pending.txt
+@@ -1 +0,0 @@
+-+test=bridgecycle
