@@ -49,8 +49,14 @@ ECO3_METAL = python3 flow/eco3/metal.py --base $(ECO3_BASE)/defrag.v --patched $
   --bias 'u_core_port\.command_address\[1[01]\]=1' --bias 'u_core_port\.command_address\[[4-7]\]={4}' \
   --keep-root 'u_core_reset_sync\.reset_second'
 
-$(ECO3_CANDIDATES): $(ECO3_BASE)/defrag.v $(ECO3_BASE)/defrag.def $(ECO3_SYNTH_NETLIST) flow/eco3/metal.py \
-  flow/eco2/metal.py flow/eco/cones.py
+# The netlists and the DEF are judged by content, since a rebuild of the same release writes them again.
+ECO3_INPUTS_STAMP := $(ECO3_PNR)/stamps/inputs.md5
+$(ECO3_INPUTS_STAMP): $(ECO3_BASE)/defrag.v $(ECO3_BASE)/defrag.def $(ECO3_SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	@md5sum $^ > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_CANDIDATES): $(ECO3_INPUTS_STAMP) flow/eco3/metal.py flow/eco2/metal.py flow/eco/cones.py
 	@mkdir -p $(@D)
 	set -o pipefail; $(ECO3_METAL) --groups-output $@ | tee $(ECO3_PNR)/candidates.txt
 
@@ -61,7 +67,13 @@ $(ECO3_PATCH_TCL): $(ECO3_CANDIDATES) $(ECO3_PNR)/reports/eco2_before_SS.tsv
 $(ECO3_REWIRE) $(ECO3_GROUPS): $(ECO3_PATCH_TCL)
 	@test -s $@
 
-eco3-candidates: $(ECO3_CANDIDATES)
+# Each spare group's cells and its distance to every context's changed registers, before any mapping
+$(ECO3_PNR)/reports/eco3_inventory.tsv: $(ECO3_BASE)/defrag.def flow/eco3/inventory.py
+	@mkdir -p $(@D)
+	python3 flow/eco3/inventory.py --def $< --registers 'u_move_ctrl\.g_context\[(\d+)\]\.(switch_seen_q|mismatch_count_q)' \
+	  --output $@
+
+eco3-candidates: $(ECO3_CANDIDATES) $(ECO3_PNR)/reports/eco3_inventory.tsv
 
 ifndef ECO_SYNTHESIS
 $(ECO3_SYNTH_NETLIST): $(ECO3_DESIGN) tools/synth.tcl $(wildcard flow/constraints/*.sdc)
