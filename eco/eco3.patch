@@ -1,20 +1,18 @@
-diff -ruN a/design.json c/design.json
+diff -ruN a/design.json b/design.json
 --- a/design.json
-+++ c/design.json
-@@ -71,8 +71,8 @@
++++ b/design.json
+@@ -71,7 +71,7 @@
        "+test=mapwrite",
        "+test=corereset",
        "+test=hostreset",
 -      "+test=failing",
--      "+test=jump",
 +      "+test=failing +then=bridgecycle,bridgelate,bridgepassed",
-+      "+test=jump +then=armmismatch",
+       "+test=jump",
        "+test=regs",
        "+test=contexts +then=rearm"
-     ],
-diff -ruN a/rtl/defrag_move_ctrl.sv c/rtl/defrag_move_ctrl.sv
+diff -ruN a/rtl/defrag_move_ctrl.sv b/rtl/defrag_move_ctrl.sv
 --- a/rtl/defrag_move_ctrl.sv
-+++ c/rtl/defrag_move_ctrl.sv
++++ b/rtl/defrag_move_ctrl.sv
 @@ -342,6 +342,8 @@
                             compare_mfn[1] == switch_mfn_q,
                             compare_mfn[0] == switch_mfn_q}) != '0;
@@ -33,18 +31,9 @@ diff -ruN a/rtl/defrag_move_ctrl.sv c/rtl/defrag_move_ctrl.sv
        end
      end
  
-diff -ruN a/tb/README.rst c/tb/README.rst
+diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
-+++ c/tb/README.rst
-@@ -33,7 +33,7 @@
-      - Bench file order, and one line of plusargs for each run.
-    * - ``runs_pending.txt``
-      - Runs that check behaviour the design does not have yet. They are
--       kept out of ``runs.txt`` and ``design.json``.
-+       kept out of ``runs.txt`` and ``design.json``. It is empty at present.
- 
- The bench is built with ``rtl/files.f``, the two macro models, the kit's
- clock-gate cell model and ``tb/files.f``. Each line of ``runs.txt`` is one
++++ b/tb/README.rst
 @@ -41,9 +41,10 @@
  with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops it after 60 us of
  simulated time. ``+seed=N`` changes the noise on idle lanes and the bus, and
@@ -54,12 +43,12 @@ diff -ruN a/tb/README.rst c/tb/README.rst
 -run, and ``+test=rearm`` runs it alone.
 +test after the first in the same run, from both resets with the lanes idle,
 +and ``+then=NAME,NAME`` runs several in that order. Sign-off takes twelve runs
-+at most, so the rearm test follows contexts, the three bridge tests follow
-+failing and armmismatch follows jump. ``+test=NAME`` runs any of them alone.
++at most, so the rearm test follows contexts and the three bridge tests follow
++failing. ``+test=NAME`` runs any of them alone.
  
  What is checked
  ---------------
-@@ -87,24 +88,41 @@
+@@ -87,6 +88,19 @@
  and up to 9 ns into the reset), holds either value until the bench reads it
  back, and the model takes the value read if it is one of the two.
  
@@ -79,11 +68,10 @@ diff -ruN a/tb/README.rst c/tb/README.rst
  Moves are watched from ALIGNED to VERIFIED where the cycle matters: their
  ``CTX_STATUS`` and ``CTX_COUNT`` are read back to back, so a design that
  verifies an overhead read early or late fails.
- 
--MATCHED is held at 0 from ARM through ARMED and BRIDGED, and in ALIGNED
--until the compares start 128 advances after the alignment. The model clears
--both counters when the ARM completes and compares nothing of its own for a
--context in ARMED, so a match that the design adds after the ARM fails the
+@@ -95,16 +109,21 @@
+ until the compares start 128 advances after the alignment. The model clears
+ both counters when the ARM completes and compares nothing of its own for a
+ context in ARMED, so a match that the design adds after the ARM fails the
 -next ``CTX_COUNT`` read. MISMATCHES is not held. A read made from 12 cycles
 -before the ARM's address phase up to its completion may still be compared
 -after the clear, so every such read that may differ, behind the guard of the
@@ -94,17 +82,14 @@ diff -ruN a/tb/README.rst c/tb/README.rst
 -that guard. The counters are judged in every state but SWITCHED, and not after
 -a switch until the next ARM, because the standby half of the entries is then
 -open. While a RELEASE or a table write may land, a read may or may not be
-+Both counters are held at 0 from ARM through ARMED and BRIDGED, and in
-+ALIGNED until the compares start 128 advances after the alignment. MISMATCHES
-+is held as MATCHED from release 2.3 on. The model clears both counters when
-+the ARM completes and compares nothing of its own for a context in ARMED, so
-+a match or a mismatch that the design adds after the ARM fails the next
-+``CTX_COUNT`` read. That covers the compares of reads made before the ARM
-+behind the guard of the previous life, which still reach the context in the
-+ARM cycle and up to three cycles after it. The model notes every such read
-+from 11 cycles before the ARM's address phase up to its completion (the read
-+12 cycles before has already been judged when the request is worked off), so
-+a scenario can tell that it had them.
++next ``CTX_COUNT`` read. MISMATCHES is not held. A read made before the ARM
++behind the guard of the previous life is still compared in the ARM cycle and
++up to three cycles after it, and a differing compare then counts after the
++clear. The model takes every read from 11 cycles before the ARM's address
++phase up to its completion as such a read (the read 12 cycles before has
++already been judged when the request is worked off). Each compare among them
++that may differ raises the upper bound of MISMATCHES by one from the ARM on,
++and the bound stays until the compares start.
 +
 +A context in IDLE or FAILED keeps the guard it had when it left ALIGNED or
 +VERIFIED (open, closed, or either within 12 advances of the compare start),
@@ -115,7 +100,7 @@ diff -ruN a/tb/README.rst c/tb/README.rst
  compared, and the model keeps both counts.
  
  Runs
-@@ -190,11 +208,40 @@
+@@ -190,6 +209,24 @@
         overhead included, never verify (MISSED), and equal copies verify at
         MATCHED 1.
       - DR-10, events close together, VERIFY 0 held as 1
@@ -140,51 +125,27 @@ diff -ruN a/tb/README.rst c/tb/README.rst
     * - jump
       - Reference lane 2 slips one row forward (no jump), forty rows forward
         just before phase 0 and thirty rows back just after it (both jump).
-        Another lane slips two rows. 10% gaps.
-      - POINTER_JUMP and its guard
-+   * - armmismatch
-+     - Follows jump in the same run. The set-up and first life of rearm,
-+       then the entries are owned again in IDLE on four lanes behind the open
-+       guard, and the context is armed while every read has differed for 20
-+       rows. Every read from 11 cycles before the ARM's address phase to its
-+       completion must differ behind that guard, so that a differing compare
-+       reaches the context in the ARM cycle wherever it falls. ``CTX_COUNT``
-+       reads 0 in ARMED, BRIDGED and ALIGNED up to the compare start
-+       (releases up to 2.2 show 12 mismatches). The life then fails with
-+       result 2 at its switch multiframe and counts on in FAILED.
-+     - MISMATCHES held from the ARM cycle through BRIDGED
-    * - regs
-      - Reset values, read-write fields, context commands, read-only and
-        unmapped addresses, every malformed size and alignment, ignored
-@@ -229,10 +276,10 @@
-        ALIGNED (0), after the compare start (mismatches only), and twice in
+@@ -230,7 +267,7 @@
         FAILED, where the switch multiframe ends each life (result 2). A third
         life at VERIFY 1 is armed while the copies differ from 20 rows
--       before the ARM on, so MATCHED must read 0 in ARMED while late
+        before the ARM on, so MATCHED must read 0 in ARMED while late
 -       mismatches may be counted (release 1.2 shows 12).
--     - MATCHED held in ARMED and BRIDGED, late mismatches, return from
--       VERIFIED, counting in IDLE and FAILED
-+       before the ARM on, as in armmismatch, so both counters must read 0 in
-+       ARMED.
-+     - Both counters held in ARMED and BRIDGED, return from VERIFIED,
-+       counting in IDLE and FAILED
++       mismatches may be counted (release 2.3 shows 12, as 2.2 did).
+      - MATCHED held in ARMED and BRIDGED, late mismatches, return from
+        VERIFIED, counting in IDLE and FAILED
  
- Each run enables a different set of event bits in ``IRQ_ENABLE``, so the irq
- check exercises every gate. DR-7 and DR-8 are settled by synthesis and
-@@ -262,24 +309,73 @@
+@@ -262,24 +299,93 @@
  after its alignment. On the host side, logical slots 40 to 79 repeat the
  pairs of 0 to 39, as the quad moves of the contexts run do.
  
--Pending runs
--------------
-+For MISMATCHES the position of the ARM needs no such care. In armmismatch and
-+the third rearm life every read around the ARM differs on four owned entries,
-+and the test fails unless the model has seen a surely differing compare in
-+every cycle from 11 before the ARM's address phase to its completion.
-+Whichever cycle carries the ARM out, a differing compare of a read made
-+before it reaches the context in that cycle. On release 2.2 at 0.833 ns the
-+ARM cycle and the two cycles after it each bring four, and ``CTX_COUNT``
-+reads 12 mismatches in ARMED.
++For MISMATCHES the position of the ARM needs no such care. In the third rearm
++life and in armmismatch every read around the ARM differs on four owned
++entries, and the test fails unless the model has seen a surely differing
++compare in every cycle from 11 before the ARM's address phase to its
++completion. Whichever cycle carries the ARM out, a differing compare of a
++read made before it reaches the context in that cycle. On releases 2.2 and
++2.3 at 0.833 ns the ARM cycle and the two cycles after it each bring four,
++and ``CTX_COUNT`` reads 12 mismatches in ARMED.
 +
 +Switch check at the bridge
 +--------------------------
@@ -211,22 +172,7 @@ diff -ruN a/tb/README.rst c/tb/README.rst
 +
 +.. list-table::
 +   :header-rows: 1
- 
--``runs_pending.txt`` holds the bridgecycle run. The specification lists the
--switch check in the bridge cycle as a known fault of releases 1.0 to 1.2,
--and the run expects the intended behaviour. It covers a design that
--compares every owned overhead block read with the switch multiframe whatever
--the state, while the switch multiframe still holds 0 from ARM in the cycle in
--which the bridge is seen. The run moves a 20-slot client with
--delta +60 at D = 66, bridged in multiframe 0, so that owned overhead blocks
--with MFN 0 are read from ten cycles before the bridge to nine after it. It
--expects the move to align, verify and switch at its switch multiframe 5,
--because a read made while the move is ARMED, the bridge cycle included,
--decides nothing. A design that takes such a read as the switch fails the move
--with result 2 in its first cycle in BRIDGED, and the run fails on the status
--and on the MISSED event. Releases 1.1 and 1.2 both fail it, and the same move
--bridged in multiframe 1 passed on both. The run moves to ``runs.txt`` once
--the fault is corrected.
++
 +   * - Run
 +     - Slots
 +     - SMF
@@ -259,10 +205,45 @@ diff -ruN a/tb/README.rst c/tb/README.rst
 +results come from the scenario's intent and hold for the timing of release
 +2.3. They were checked at 0.833 and 0.941 ns. bridgecycle is judged by the
 +model alone, because no read of its switch multiframe comes near the bridge.
++
+ Pending runs
+ ------------
+ 
+-``runs_pending.txt`` holds the bridgecycle run. The specification lists the
+-switch check in the bridge cycle as a known fault of releases 1.0 to 1.2,
+-and the run expects the intended behaviour. It covers a design that
+-compares every owned overhead block read with the switch multiframe whatever
+-the state, while the switch multiframe still holds 0 from ARM in the cycle in
+-which the bridge is seen. The run moves a 20-slot client with
+-delta +60 at D = 66, bridged in multiframe 0, so that owned overhead blocks
+-with MFN 0 are read from ten cycles before the bridge to nine after it. It
+-expects the move to align, verify and switch at its switch multiframe 5,
+-because a read made while the move is ARMED, the bridge cycle included,
+-decides nothing. A design that takes such a read as the switch fails the move
+-with result 2 in its first cycle in BRIDGED, and the run fails on the status
+-and on the MISSED event. Releases 1.1 and 1.2 both fail it, and the same move
+-bridged in multiframe 1 passed on both. The run moves to ``runs.txt`` once
+-the fault is corrected.
++``runs_pending.txt`` holds the armmismatch run. It has the set-up and first
++life of rearm, then the entries are owned again in IDLE on four lanes behind
++the open guard, and the context is armed while every read has differed for
++20 rows, as in the third rearm life. The model judges the counters as for
++rearm, and the run adds its own check that MISMATCHES reads 0 in ARMED,
++BRIDGED and ALIGNED up to the compare start. The life then fails with result
++2 at its switch multiframe and counts on in FAILED.
++
++The run expects MISMATCHES to be held as MATCHED is, from the ARM cycle
++through BRIDGED. That fix was planned for release 2.3 together with the
++switch check, but the spare cells of the layout cannot make the hold for
++every context (the count is in the release records), so release 2.3 carries
++the switch check alone. On releases up to 2.3 the run fails with 12
++mismatches read in ARMED, BRIDGED and ALIGNED, and the model reports no
++fault of its own. The RTL with the hold passes it, and the run moves to
++``runs.txt`` once a release carries the fix.
  
  Not checked
  -----------
-@@ -303,6 +399,10 @@
+@@ -303,6 +409,10 @@
    verification and carries the switch multiframe.
  - The exact cycle of internal actions. Events are judged within 60 ns, and
    register values over the access window.
@@ -273,27 +254,27 @@ diff -ruN a/tb/README.rst c/tb/README.rst
  
  Mutants
  -------
-@@ -313,3 +413,9 @@
+@@ -313,3 +423,15 @@
  follows it as well, and events are detected as the difference of the two, so
  no port sees a change.
  
-+Holding MISMATCHES in ARMED alone, and not in BRIDGED, cannot be caught
-+either. Reads made after the ARM carry the closed guard, so a compare that
-+counts can reach a BRIDGED context only if the bridge is seen within two
-+cycles of the ARM, inside its access, which the model reports as an
-+ambiguous stimulus.
++The switch check is the only change of release 2.3, so the sign-off runs
++are scored against mutants of its line. Removing the gate, gating on
++BRIDGED instead of ARMED, gating on ARMED or BRIDGED, and inverting the gate
++are each caught by the failing run with the bridge tests.
 +
-diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
++Mutants of the MISMATCHES hold apply to the pending fix only, where
++armmismatch catches them. Holding MISMATCHES in ARMED alone, and not in
++BRIDGED, cannot be caught there. Reads made after the ARM carry the closed
++guard, so a compare that counts can reach a BRIDGED context only if the
++bridge is seen within two cycles of the ARM, inside its access, which the
++model reports as an ambiguous stimulus.
++
+diff -ruN a/tb/defrag_model.sv b/tb/defrag_model.sv
 --- a/tb/defrag_model.sv
-+++ c/tb/defrag_model.sv
-@@ -122,13 +122,23 @@
-   bit cx_cmd_release [16];
-   longint cx_cmd_adv [16];                 // advances when the pending command began
- 
--  // Reads made shortly before an ARM may be compared after its clear. Those
--  // that may differ can add to MISMATCHES, never to MATCHED.
-+  // Reads made shortly before an ARM may be compared after its clear. They add
-+  // to neither counter, but a scenario needs to know that it had them.
++++ b/tb/defrag_model.sv
+@@ -126,10 +126,21 @@
+   // that may differ can add to MISMATCHES, never to MATCHED.
    int cx_late_from [16];                   // first read that may be compared late, else NEVER
    int cx_late_until [16];                  // last such read once the ARM is made, NEVER while it is pending
 -  int cx_late_count [16];                  // reads in that window that may differ
@@ -301,8 +282,8 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
 +  int cx_late_rows [16];                   // read cycles in that window with a compare that surely differs
 +  int cx_late_row_cyc [16];
    int cx_late_guard [16];                  // guard those reads were compared behind
--  int cx_arm_serial [16];                  // first context note made from the ARM on
-+
+   int cx_arm_serial [16];                  // first context note made from the ARM on
+ 
 +  // Switch reads close to the bridge
 +  int cx_bridge_cyc [16];                  // cycle in which the bridge showed at the port, NEVER before
 +  int cx_passed_cyc [16];                  // alignment that found the switch passed, else NEVER
@@ -311,17 +292,18 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
 +  int cx_near_reads [16];                  // switch reads that leave the result open
 +  int cx_near_first [16];                  // their cycles from the bridge
 +  int cx_near_last [16];
- 
++
    // newest ordinal-0 overhead of each client, whatever the contexts
    int cl_old_cyc [128];
-@@ -341,8 +351,14 @@
+   int cl_old_mfn [128];
+@@ -341,8 +352,15 @@
        cx_late_from[m] = NEVER;
        cx_late_until[m] = -NEVER;
        cx_late_count[m] = 0;
 +      cx_late_rows[m] = 0;
 +      cx_late_row_cyc[m] = -NEVER;
        cx_late_guard[m] = 0;
--      cx_arm_serial[m] = 0;
+       cx_arm_serial[m] = 0;
 +      cx_bridge_cyc[m] = NEVER;
 +      cx_passed_cyc[m] = NEVER;
 +      cx_passed_serial[m] = 0;
@@ -330,7 +312,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
        so_valid[m] = 0;
        sn_valid[m] = 0;
        ctx_note(m);
-@@ -457,11 +473,12 @@
+@@ -457,11 +475,12 @@
        ST_ALIGNED, ST_VERIFIED, ST_SWITCHED: mask |= 32'hFFFF_FF00;
        ST_FAILED: begin
          mask |= 32'h00FF_0000;
@@ -344,26 +326,27 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
      return mask;
    endfunction
  
-@@ -494,20 +511,32 @@
-     if (hs_n[m] < HISTORY) hs_n[m]++;
-   endfunction
+@@ -496,10 +515,15 @@
  
--  // A late mismatch may reach the design's counter in any cycle from the ARM
--  // on, so every note since the ARM allows it, including those already made.
+   // A late mismatch may reach the design's counter in any cycle from the ARM
+   // on, so every note since the ARM allows it, including those already made.
 -  function automatic void late_mismatch(int m);
--    int since_arm;
 +  function automatic void late_compare(int m, int t, bit sure);
+     int since_arm;
      cx_late_count[m]++;
--    if (cx_late_until[m] == NEVER) return;
--    since_arm = hs_serial[m] - cx_arm_serial[m];
--    if (since_arm > hs_n[m]) since_arm = hs_n[m];
--    for (int k = 0; k < since_arm; k++) begin
 +    if (sure && t != cx_late_row_cyc[m]) begin
 +      cx_late_rows[m]++;
 +      cx_late_row_cyc[m] = t;
 +    end
-+  endfunction
+     if (cx_late_until[m] == NEVER) return;
 +
+     since_arm = hs_serial[m] - cx_arm_serial[m];
+     if (since_arm > hs_n[m]) since_arm = hs_n[m];
+     for (int k = 0; k < since_arm; k++) begin
+@@ -511,6 +535,27 @@
+     ctx_note(m);
+   endfunction
+ 
 +  // A switch read that may have come after the bridge cycle and before the
 +  // alignment, which found the switch passed. Either way the move ends in
 +  // FAILED with event MISSED, so the result is left open, in the notes made
@@ -378,16 +361,17 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
 +    since = hs_serial[m] - cx_passed_serial[m];
 +    if (since > hs_n[m]) since = hs_n[m];
 +    for (int k = 0; k < since; k++) begin
-       int i;
-       i = (hs_head[m] + HISTORY - 1 - k) % HISTORY;
--      if (hs_count_hi[m][i][31:16] != 16'hFFFF) hs_count_hi[m][i][31:16] = hs_count_hi[m][i][31:16] + 16'd1;
++      int i;
++      i = (hs_head[m] + HISTORY - 1 - k) % HISTORY;
 +      hs_mask[m][i] &= 32'h00FF_FFCF;
-     end
--    if (cx_mism_hi[m] < 65535) cx_mism_hi[m]++;
-     ctx_note(m);
-   endfunction
- 
-@@ -731,6 +760,7 @@
++    end
++    ctx_note(m);
++  endfunction
++
+   // guard behind which a read of the late window is compared: 0 closed, 1 open, 2 either
+   function automatic int late_guard(int m);
+     if (cx_late_until[m] != NEVER) return cx_late_guard[m];
+@@ -731,6 +776,7 @@
          if (cx_state[m] == ST_ARMED && data[95]) begin
            if (cx_cmd_pending[m]) unclear($sformatf("context %0d bridges while a command is pending", m));
            cx_smf[m] = int'(data[103:96]);
@@ -395,7 +379,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
            set_state(m, ST_BRIDGED);
            ctx_event(m, EV_BRIDGE, cyc);
          end
-@@ -770,6 +800,8 @@
+@@ -770,6 +816,8 @@
        ctx_event(m, EV_REFUSED, cyc);
      end else if (smf_passed(cx_smf[m], so_mfn[m])) begin
        cx_result[m] = 3;
@@ -404,17 +388,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
        set_state(m, ST_FAILED);
        ctx_event(m, EV_MISSED, cyc);
      end else begin
-@@ -932,7 +964,8 @@
-   // A context at rest decides nothing, but entries that the table still gives
-   // it are compared behind the guard it kept. Either table value counts while a
-   // write or a RELEASE of the entry may land. Reads close to an ARM are also
--  // compared here, for the MISMATCHES that they may add after its clear.
-+  // compared here. They add nothing after its clear, but are noted for the
-+  // scenario.
-   function automatic void count_at_rest(int n, int row, int t);
-     logic [12:0] choice [2];
-     int choices;
-@@ -963,7 +996,8 @@
+@@ -963,7 +1011,8 @@
                        pair_match, pair_differ);
          ctx_note(m);
        end
@@ -424,7 +398,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
      end
    endfunction
  
-@@ -1039,6 +1073,7 @@
+@@ -1039,6 +1088,7 @@
        bit not_switch;
        bit compare_sure;
        bit compare_maybe;
@@ -432,7 +406,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
        longint since_align;
        n = POSITIONS * o + position;
        count_at_rest(n, row, t);
-@@ -1046,7 +1081,8 @@
+@@ -1046,7 +1096,8 @@
        m = int'(tbl[n][11:8]);
        if (m >= moves) continue;
        state = cx_state[m];
@@ -442,7 +416,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
        if (!tbl[n][6]) continue;
        if (in_window(t, tbl_t0[n], tbl_t1[n]) && tbl_prev[n] != tbl[n])
          unclear($sformatf("table entry %0d of context %0d changes while it is read", n, m));
-@@ -1080,6 +1116,13 @@
+@@ -1080,6 +1131,13 @@
          if (active_blocks[a][127:112] == MARKER && int'(active_blocks[a][111:104]) == cx_smf[m]) is_switch = 1;
          else not_switch = 1;
  
@@ -456,7 +430,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
        compare_sure = 0;
        compare_maybe = 0;
        if ((state == ST_ALIGNED || state == ST_VERIFIED) && cx_aligned[m]) begin
-@@ -1126,7 +1169,9 @@
+@@ -1126,7 +1184,9 @@
  
        if (is_switch && not_switch)
          unclear($sformatf("context %0d switch read of slot %0d holds an open row", m, n));
@@ -467,7 +441,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
          if (cx_last_change[m] > t - LAG && cx_last_change[m] != cyc)
            unclear($sformatf("context %0d switch read close to its last change", m));
          if (state == ST_VERIFIED) begin
-@@ -1610,9 +1655,12 @@
+@@ -1610,9 +1670,12 @@
        cx_cmd_t0[m] = start;
        cx_cmd_release[m] = (data[9:8] == 2'd2);
        cx_cmd_adv[m] = adv_total;
@@ -481,15 +455,10 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
      end
    endfunction
  
-@@ -1759,10 +1807,13 @@
-       cx_matched_lo[m] = 0;
-       cx_matched_hi[m] = 0;
-       cx_mism_lo[m] = 0;
--      cx_mism_hi[m] = (cx_late_count[m] < 65535) ? cx_late_count[m] : 65535;
-+      cx_mism_hi[m] = 0;
+@@ -1763,6 +1826,10 @@
        cx_late_guard[m] = late_guard(m);
        cx_late_until[m] = cyc;
--      cx_arm_serial[m] = hs_serial[m];
+       cx_arm_serial[m] = hs_serial[m];
 +      cx_bridge_cyc[m] = NEVER;
 +      cx_passed_cyc[m] = NEVER;
 +      cx_result_open[m] = 0;
@@ -497,7 +466,7 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
        cx_aligned[m] = 0;
        so_valid[m] = 0;
        sn_valid[m] = 0;
-@@ -1843,6 +1894,16 @@
+@@ -1843,6 +1910,16 @@
                   value[31:16] >= hs_count_lo[m][i][31:16] && value[31:16] <= hs_count_hi[m][i][31:16]) ok = 1;
        end
      end
@@ -514,9 +483,9 @@ diff -ruN a/tb/defrag_model.sv c/tb/defrag_model.sv
      if (!ok) begin
        if (!count_word)
          fail($sformatf("CTX_STATUS[%0d] reads %h, expected %h under mask %h", m, value,
-diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
+diff -ruN a/tb/defrag_tb.sv b/tb/defrag_tb.sv
 --- a/tb/defrag_tb.sv
-+++ c/tb/defrag_tb.sv
++++ b/tb/defrag_tb.sv
 @@ -706,6 +706,7 @@
    task automatic expect_outcome(int i);
      int m;
@@ -525,7 +494,32 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
      if (u_model.cx_state[m] != mv_expect_state[i] ||
          (mv_expect_state[i] == ST_FAILED && u_model.cx_result[m] != mv_expect_result[i]))
        fail($sformatf("move %0d ends in state %0d result %0d, scenario meant %0d result %0d", i,
-@@ -2312,6 +2313,7 @@
+@@ -2234,6 +2235,14 @@
+     $display("INFO context %0d %s: MATCHED %0d MISMATCHES %0d", ra_ctx, when, value[15:0], value[31:16]);
+   endtask
+ 
++  // CTX_COUNT is judged by the model, and with held set MISMATCHES must also
++  // read 0. Release 2.3 does not hold it, so a run that sets held stays pending.
++  task automatic rearm_held_count(input bit held, input string state, output logic [31:0] value);
++    reg_read(A_CTX + 12'(16 * ra_ctx + 8), value);
++    if (held && value[31:16] != 16'd0)
++      fail($sformatf("context %0d: MISMATCHES reads %0d in %s, expected 0 from the ARM on", ra_ctx, value[31:16], state));
++  endtask
++
+   // The model's counters against what the scenario meant.
+   function automatic void rearm_intent(string when, bit matched, bit mismatched);
+     int m;
+@@ -2305,13 +2314,15 @@
+   // after the alignment and fails the move, which counts on in FAILED.
+   // With differ_at_arm the copies differ from 20 rows before the ARM instead,
+   // so the reads in flight at the ARM are mismatches that may still reach
+-  // MISMATCHES in ARMED, and MATCHED must read 0.
+-  task automatic rearm_again(int count, bit differ_at_arm);
++  // MISMATCHES in ARMED, and MATCHED must read 0. With held, MISMATCHES must
++  // read 0 as well, in ARMED, BRIDGED and ALIGNED up to the compare start.
++  task automatic rearm_again(int count, bit differ_at_arm, bit held);
+     longint arm_at;
+     longint align_label;
      longint differ_label;
      int verified;
      int mismatches;
@@ -533,11 +527,13 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
      logic [31:0] value;
      reg_write(A_VERIFY, 32'(count));
      reg_check(A_VERIFY);
-@@ -2337,9 +2339,15 @@
+@@ -2337,9 +2348,15 @@
      if (!differ_at_arm) rearm_differ(align_label - 10, 64'h7FFF_FFFF_FFFF);
      wait_cycles(14);
      if (differ_at_arm) begin
 -      if (u_model.cx_late_count[ra_ctx] == 0) fail("scenario meant differing reads in flight at the ARM");
+-      reg_read(A_CTX + 12'(16 * ra_ctx + 8), value);
+-      $display("INFO context %0d in ARMED after %0d differing reads close to the ARM: MATCHED %0d MISMATCHES %0d",
 +      // Whichever cycle of the access carries the ARM out, a differing compare
 +      // of a read made before it reaches the context in that very cycle.
 +      window = u_model.cx_late_until[ra_ctx] - u_model.cx_late_from[ra_ctx] + 1;
@@ -545,13 +541,28 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
 +               ra_ctx, u_model.cx_late_rows[ra_ctx], window, u_model.cx_cmd_t0[ra_ctx] - u_model.cx_late_from[ra_ctx]);
 +      if (u_model.cx_late_rows[ra_ctx] != window)
 +        fail("scenario meant a differing compare in every cycle in which the ARM may be carried out");
-       reg_read(A_CTX + 12'(16 * ra_ctx + 8), value);
--      $display("INFO context %0d in ARMED after %0d differing reads close to the ARM: MATCHED %0d MISMATCHES %0d",
++      rearm_held_count(held, "ARMED", value);
 +      $display("INFO context %0d in ARMED after %0d differing compares close to the ARM: MATCHED %0d MISMATCHES %0d",
                 ra_ctx, u_model.cx_late_count[ra_ctx], value[15:0], value[31:16]);
      end else begin
        reg_check(A_CTX + 12'(16 * ra_ctx + 8));
-@@ -2378,7 +2386,7 @@
+@@ -2347,13 +2364,13 @@
+     if (u_model.cx_state[ra_ctx] != ST_ARMED) fail("scenario meant to read CTX_COUNT in ARMED");
+     reg_check(A_CTX + 12'(16 * ra_ctx + 4));
+     wait_reach(0, ST_BRIDGED, 4000);
+-    reg_check(A_CTX + 12'(16 * ra_ctx + 8));
++    rearm_held_count(held, "BRIDGED", value);
+     if (u_model.cx_state[ra_ctx] != ST_BRIDGED) fail("scenario meant to read CTX_COUNT in BRIDGED");
+     reg_check(A_CTX + 12'(16 * ra_ctx + 4));
+     wait_reach(0, ST_ALIGNED, 4000);
+     while (u_model.adv_total - u_model.cx_align_index[ra_ctx] < GUARD - 20) begin
+       reg_check(A_CTX + 12'(16 * ra_ctx + 4));
+-      reg_check(A_CTX + 12'(16 * ra_ctx + 8));
++      rearm_held_count(held, "ALIGNED", value);
+     end
+     wait_rows(GUARD);
+     check_move(0);
+@@ -2378,7 +2395,7 @@
      check_move(0);
    endtask
  
@@ -560,7 +571,7 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
      boot(RA_DELAY, 0);
      ra_ctx = moves - 1;
      mv_ctx[0] = ra_ctx;
-@@ -2392,6 +2400,10 @@
+@@ -2392,43 +2409,72 @@
      setup_traffic(64'd163840 + 900, 0, 0, 0, 0);
      wait_rows(300);
      rearm_first();
@@ -569,25 +580,30 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
 +  task automatic test_rearm();
 +    rearm_setup();
      rearm_idle(2);
-     rearm_again(1, 0);
+-    rearm_again(1, 0);
++    rearm_again(1, 0, 0);
      rearm_idle(4);
-@@ -2402,33 +2414,59 @@
-     check_events();
-   endtask
- 
-+  // MISMATCHES HELD FROM ARM
-+  // The life after the first is armed while every read differs on four owned
-+  // entries behind the open guard of the first, so compares of reads made
-+  // before the ARM reach the context in the ARM cycle and in ARMED. CTX_COUNT
-+  // must read 0 in ARMED, BRIDGED and ALIGNED up to the compare start.
-+  task automatic test_armmismatch();
-+    rearm_setup();
-+    rearm_idle(4);
-+    rearm_again(1, 1);
+-    rearm_again(4, 0);
++    rearm_again(4, 0, 0);
+     rearm_idle(4);
+-    rearm_again(1, 1);
++    rearm_again(1, 1, 0);
 +    wait_rows(ROWS);
 +    check_events();
 +  endtask
 +
++  // MISMATCHES HELD FROM ARM
++  // The life after the first is armed while every read differs on four owned
++  // entries behind the open guard of the first, so compares of reads made
++  // before the ARM reach the context in the ARM cycle and in ARMED.
++  task automatic test_armmismatch();
++    rearm_setup();
++    rearm_idle(4);
++    rearm_again(1, 1, 1);
+     wait_rows(ROWS);
+     check_events();
+   endtask
+ 
    // BRIDGE CYCLE
 -  // A 20-slot client on lane 0 moves to lane 1 with delta +60 at D = 66, its
 -  // ordinal 0 on position 17. The new copy's first overhead block with BRG = 1
@@ -646,7 +662,7 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
        reg_write(A_TABLE + 12'(4 * p), {19'h0, cfg_table[p]});
      end
      move_arm(0);
-@@ -2436,22 +2474,49 @@
+@@ -2436,22 +2482,49 @@
      label = 64'd163840;
      if (lane0_phase() > label) fail("set-up took too long for the bridge at multiframe 0");
      for (int p = 0; p < POSITIONS; p++)
@@ -704,7 +720,7 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
    // REGISTER PATTERNS
    // Every table entry, write offset and map word is written with a pattern
    // and read back, then with the pattern inverted, so each bit of each entry
-@@ -2790,7 +2855,10 @@
+@@ -2790,7 +2863,10 @@
        "regs": test_regs();
        "contexts": test_contexts();
        "rearm": test_rearm();
@@ -715,7 +731,7 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2835,13 +2903,21 @@
+@@ -2835,13 +2911,21 @@
      $display("INFO test %s seed %0d core period %0.3f ns", test, seed, period_ns);
      run_test(test);
  
@@ -743,21 +759,21 @@ diff -ruN a/tb/defrag_tb.sv c/tb/defrag_tb.sv
      end
      wait_cycles(40);
      finish_run();
-diff -ruN a/tb/runs.txt c/tb/runs.txt
+diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
-+++ c/tb/runs.txt
++++ b/tb/runs.txt
 @@ -6,7 +6,7 @@
  +test=mapwrite
  +test=corereset
  +test=hostreset
 -+test=failing
--+test=jump
 ++test=failing +then=bridgecycle,bridgelate,bridgepassed
-++test=jump +then=armmismatch
+ +test=jump
  +test=regs
  +test=contexts +then=rearm
-diff -ruN a/tb/runs_pending.txt c/tb/runs_pending.txt
+diff -ruN a/tb/runs_pending.txt b/tb/runs_pending.txt
 --- a/tb/runs_pending.txt
-+++ c/tb/runs_pending.txt
-@@ -1 +0,0 @@
++++ b/tb/runs_pending.txt
+@@ -1 +1 @@
 -+test=bridgecycle
+++test=armmismatch

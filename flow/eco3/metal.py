@@ -384,14 +384,16 @@ def main():
                 driver = base.driver.get(net)
                 if driver is not None and driver[0] not in cone and not driver[0].startswith(arguments.spare_prefix):
                     candidates.append(net)
-        # Of equal signals the one with the strongest driver is read, since the new gate's wire loads it,
-        # and then the earliest, so that the gate adds least to the latest path.
+        # Of equal signals the one with the strongest driver stands for them, and the spare group's own
+        # choice among them is made when the groups are timed.
+        equivalents = {}
         for net in sorted(candidates, key=lambda net: (-strength(base, net), arrivals.get((label, net), float('inf')), distance(net))):
             result = small_table(group_base.value(net))
             if result is None:
                 continue
             table, filled = result
             tables.setdefault(table, net)
+            equivalents.setdefault(table, []).append(net)
         hold_result = small_table(hold)
         if hold_result is None:
             raise SystemExit('group %s: hold is not a function of the state bits and the extra clear' % label)
@@ -428,7 +430,9 @@ def main():
             core = {table: net for table, net in available.items() if table in wanted}
             if all(set(core) & {part, ~part & full} for part in parts):
                 available = core
-        requests.append({'group': label, 'context': group, 'extra': extra, 'evaluator': group_base, 'codes': list(codes), 'registers': registers, 'keep_pins': keep_pins,
+        requests.append({'equivalents': {tables[table]: equivalents[table] for table in tables},
+                         'tree_nets': {net for net, _ in trees[root]},
+                         'group': label, 'context': group, 'extra': extra, 'evaluator': group_base, 'codes': list(codes), 'registers': registers, 'keep_pins': keep_pins,
                          'clear_pins': clear_pins, 'available': available, 'targets': targets, 'full': full,
                          'hold_tables': hold_tables, 'state_bits': state_bits})
 
@@ -467,8 +471,36 @@ def main():
     # one stage a cell. A wire costs more behind a weaker driver, and a driver under x1 may not reach a
     # group further than weak_reach_um, since its slew would pass the limit.
     wire_ps_per_um = 4.0
+    # An x1 spare drove 75 um back to its register in 409 ps in R77, so the way back costs more.
+    back_ps_per_um = 5.0
+    input_margin_ps = 20.0
     cell_ps = 60.0
     weak_reach_um = 10.0
+
+    # Of the nets that carry one signal (a buffer tree, or equal state decodes) each group reads the one
+    # whose arrival and wire to the group cost least, so that a far group does not load a busy net of the
+    # tree with a long wire.
+    def input_net(request, signal, entry):
+        best = None
+        for net in request['equivalents'].get(signal, [signal]):
+            driver = base.driver.get(net)
+            x, y = places.get(driver[0], (entry['x'], entry['y'])) if driver else (entry['x'], entry['y'])
+            reach = abs(x - entry['x']) + abs(y - entry['y'])
+            drive = max(strength(base, net), 0.33)
+            if drive < 1.0 and reach > weak_reach_um:
+                continue
+            # A new branch loads a net that already drives its own loads, so a strong driver earns no
+            # shorter wire here (R78 took the reset root, x6, for every group and failed on slew).
+            cost = arrivals.get((request['group'], net), 0.0) + wire_ps_per_um * reach / min(drive, 1.0)
+            # The branch also slows the net's own paths, which must keep their margin (R79 lost 132 ps on a
+            # state decode that an x1 inverter drove into a map clock gate). The reset's tree is left out,
+            # since its worst path is release 2.2's own and a branch from a leaf near the group costs little.
+            if net not in request['tree_nets'] and (request['group'], net) in slack and \
+                    slack[(request['group'], net)] - wire_ps_per_um * reach / min(drive, 1.0) < input_margin_ps:
+                continue
+            if best is None or cost < best[0]:
+                best = (cost, net)
+        return best
 
     def estimate(request, group, cells_used):
         entry = spare_groups[group]
@@ -477,15 +509,12 @@ def main():
             for signal in pin_map.values():
                 if signal == LOW or isinstance(signal, tuple):
                     continue
-                driver = base.driver.get(signal)
-                x, y = places.get(driver[0], (entry['x'], entry['y'])) if driver else (entry['x'], entry['y'])
-                reach = abs(x - entry['x']) + abs(y - entry['y'])
-                drive = max(strength(base, signal), 0.33)
-                if drive < 1.0 and reach > weak_reach_um:
+                chosen = input_net(request, signal, entry)
+                if chosen is None:
                     return None
-                latest = max(latest, arrivals.get((request['group'], signal), 0.0) + wire_ps_per_um * reach / drive)
+                latest = max(latest, chosen[0])
         back = abs(entry['x'] - request['x']) + abs(entry['y'] - request['y'])
-        return latest + cell_ps * len(cells_used) + wire_ps_per_um * back
+        return latest + cell_ps * len(cells_used) + back_ps_per_um * back
 
     def fit(request, group, cells_used):
         pool = list(remaining[group])
@@ -596,7 +625,7 @@ def main():
                 elif isinstance(signal, tuple):
                     target = outputs[signal[1]]
                 else:
-                    target = signal
+                    target = input_net(request, signal, spare_groups[group])[1]
                 connections.append((cell['name'], pin, target))
             connections.append((cell['name'], output_pin, net))
             plan['nets'].append(net)
