@@ -16,35 +16,44 @@ include $(wildcard tools/*.mk)
 include $(wildcard flow/*.mk)
 
 # CONTINUOUS INTEGRATION
-# Bench and flow side by side
+# Bench and flow side by side. The released RTL and benches of releases 1.0 to 2.0 are frozen, so their
+# lanes check the lock and the design file, and their bench, coverage and mutants run in make signoff.
+# Release 2.1's sources, which release 2.2 shares, are the base of ECO 3: its bench and coverage run here,
+# and release 2.3's bench, coverage and mutants.
 SIGNOFF_CONFIG := signoff/defrag.toml
 ECO_SIGNOFF_CONFIG := signoff/defrag_eco1.toml
 ECO2_SIGNOFF_CONFIG := signoff/defrag_eco2.toml
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_BASE_CHECKS ?= lock,design,bench,coverage
+CI_FROZEN_CHECKS ?= lock,design
 
 .PHONY: ci ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow ci-lowpower-function \
-  ci-lowpower-flow ci-respin-flow
+  ci-lowpower-flow ci-respin-flow ci-eco3-function
 
 # Releases 2.1 and 2.2 share one netlist, which is made before the lanes start.
 ci:
 	$(MAKE) --no-print-directory lowpower-synth THREADS=$(THREADS)
-	$(MAKE) --no-print-directory -j9 ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow \
-	  ci-lowpower-function ci-lowpower-flow ci-respin-flow
+	$(MAKE) --no-print-directory -j10 ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow \
+	  ci-lowpower-function ci-lowpower-flow ci-respin-flow ci-eco3-function
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function -j 4
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_FROZEN_CHECKS) --out $(BUILD)/signoff/ci-function -j 2
 
 # The patched copy of ECO 1 is judged beside release 1.0.
 ci-eco-function: $(ECO_DESIGN)
-	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco-function -j 4
+	signoff run $(ECO_SIGNOFF_CONFIG) --only $(CI_FROZEN_CHECKS) --out $(BUILD)/signoff/ci-eco-function -j 2
 
 # The patched copy of ECO 2 is judged beside releases 1.0 and 1.1.
 ci-eco2-function: $(ECO2_DESIGN)
-	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco2-function -j 4
+	signoff run $(ECO2_SIGNOFF_CONFIG) --only $(CI_FROZEN_CHECKS) --out $(BUILD)/signoff/ci-eco2-function -j 2
 
-# The 1.2 GHz grade's bench runs at 0.833 ns beside the released ones.
+# The 1.2 GHz grade's design file runs at 0.833 ns beside the released ones.
 ci-grade-function: $(GRADE_DESIGN)
-	signoff run $(GRADE_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-grade-function -j 4
+	signoff run $(GRADE_CONFIG) --only $(CI_FROZEN_CHECKS) --out $(BUILD)/signoff/ci-grade-function -j 2
+
+# The patched copy of ECO 3 runs the whole bench, coverage and mutants at 0.833 ns.
+ci-eco3-function: $(ECO3_DESIGN)
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco3-function -j 4
 
 ci-grade-flow: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory grade-place-gpl THREADS=$(THREADS)
@@ -54,7 +63,7 @@ ci-grade-flow: $(GRADE_DESIGN)
 
 # Release 2.1's bench runs at 0.833 ns too, and its flow goes through global placement with its spares.
 ci-lowpower-function: $(LP_DESIGN)
-	signoff run $(LP_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-lowpower-function -j 4
+	signoff run $(LP_CONFIG) --only $(CI_BASE_CHECKS) --out $(BUILD)/signoff/ci-lowpower-function -j 4
 
 ci-lowpower-flow: $(LP_DESIGN)
 	$(MAKE) --no-print-directory lowpower-place-gpl THREADS=$(THREADS)
