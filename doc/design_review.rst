@@ -593,3 +593,103 @@ Not shown by the review, and settled by the runs: the gated groups' lag was
 the smaller part of the late ``tclk``; the spread between the taps and the
 root buffers under every tap and gate were the larger, and the gated
 registers still lag by 11 ps on the mean in release 2.2.
+
+Review of the release 2.3 plan
+------------------------------
+
+The plan of release 2.3 (ECO 3 in the metal layers of release 2.2) was
+reviewed before any work, by reading only, with three serious findings (V-1
+to V-3) and minor points. The bench and the mapping added three findings of
+their own (V-4 to V-6). Its runs are R76 and later in the runs table. The
+switch check could not be made in the metal layers (V-6), so release 2.3 is
+not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - With the bridge-cycle compare dropped, the ``bridgecycle`` layout
+       (20 owned MFN-0 reads from ten cycles before the bridge to nine after)
+       still fails with result 2, because the next owned MFN-0 compare in
+       BRIDGED sets the switch flag before alignment. Result 3 comes only
+       when no owned read of the switch multiframe follows the bridge cycle.
+     - serious
+     - The rule has three parts: a compare that reaches an ARMED context
+       decides nothing, the next owned read in BRIDGED or ALIGNED gives
+       result 2, none before alignment gives result 3.
+     - ``bridgecycle`` with switch multiframe 5 (no failure; fails on
+       release 2.2), ``bridgelate`` with switch multiframe 0 (result 2 on
+       both), ``bridgepassed`` (result 2 on release 2.2, 3 on 2.3); R78
+   * - V-2
+     - MISMATCHES loads every cycle from the three-bit count register that
+       the state machine also reads, with no enable. One gate on that
+       register taken from the state alone lets a differing compare of the
+       ARM cycle in after the ARM's clear.
+     - serious
+     - The one-gate form takes the ARM cycle too, and the spare inventory is
+       counted against both changes before any mapping. The count showed
+       the hold cannot be made (V-5), so MISMATCHES stays as in release 2.2
+       and is listed open.
+     - ``armmismatch`` (a differing compare in the ARM cycle itself; a
+       pending run that fails on release 2.2 and 2.3 and passes on the
+       patched form), spare count in R79
+   * - V-3
+     - Nearest group first is the assignment that missed by 123 to 140 ps in
+       ECO 2.
+     - serious
+     - All contexts are mapped at once by the smallest latest estimate, weak
+       drivers within 10 um, with the slew and load of every pin checked in
+       the check stage.
+     - mapping record (R80 to R84); it did not close (V-6)
+   * - V-4
+     - The one-slot move of V-1 cannot be built: the legal offset window
+       puts the new copy's block at least five rows before the read of its
+       label, and the next ordinal-0 block is 160 rows away, so a one-slot
+       client's own MFN-0 read never reaches the context in the bridge
+       cycle.
+     - minor
+     - ``bridgepassed`` uses a two-slot client: ordinal 1 is read in the
+       bridge cycle and ordinal 0 is compared only after alignment, which
+       gives the case that V-1 asked for.
+     - ``bridgepassed`` (R78)
+   * - V-5
+     - Release 2.2's move controller has 44 spare gates in four groups. The
+       switch check needs one or two a context from the nets that exist (no
+       net carries the ARMED decode alone): 27 in the mapping. The count
+       hold needs the ARM clear, whose buffer tree has one polarity only,
+       and the ARMED-or-BRIDGED decode, so two gates a context (32). 17
+       gates are left, four of them NAND gates or inverters, all in the
+       group 100 um from the contexts.
+     - serious
+     - MISMATCHES is listed open for the next base-layer release, which
+       should hold more gates of the NAND and inverter kinds beside the
+       contexts (the one group within 22 um of them holds 11).
+     - spare inventory and mapping (R79), ``signoff/pending``
+   * - V-6
+     - Every spare circuit of the switch check reads a decode of the
+       context's state, and those decodes start release 2.2's tightest paths
+       into the lookup's map clock gates (0.6 to 22.8 ps of setup in the
+       flow's extraction after the threshold recovery). A branch to a spare
+       group 20 to 100 um away loads them: context 7's decode, 6.2 ps in
+       release 2.2, drove 13.8 fF to the far group and lost 132.5 ps, while
+       every new net met its own paths (R82). With a rule that keeps 20 ps on
+       a tapped decode, no context finds a circuit (R83, R84).
+     - serious
+     - The switch check is made as a functional ECO on release 2.2's
+       database, as ECO 1 was: one new gate beside each context's switch
+       flag, where its decode branch is short, with the repair free to size
+       the decode. Not done yet. The next base-layer release keeps spare
+       groups beside the contexts and leaves margin on the state decodes.
+     - R80 to R84; ``signoff/pending``
+
+Minor points: the ECO's design file is derived from the grade's 833 ps one,
+so the bench measures the grade's throughput (G-2); neighbour nets around the
+contexts are routed again and their slack is reported (R82: 71 to 115 nets a
+layer); ``make signoff`` would grow by the ECO and one sign-off run, and does
+not yet, since release 2.3 is not built.

@@ -368,7 +368,10 @@ MISMATCHES may read up to the number of such differing reads in ARMED and
 BRIDGED, while MATCHED reads 0. Such a compare decides no state, because it
 lands while the move is ARMED or in its first cycle in BRIDGED, where a
 mismatch changes nothing, and the earliest alignment comes two cycles after
-the last of them.
+the last of them. Release 2.3 keeps this behaviour: a hold of MISMATCHES from
+the ARM cycle through BRIDGED needs more spare gates than release 2.2's layout
+has, and it stays listed for the next base-layer release (Drywall-DEFRAG
+specification, section Release 2.3).
 
 .. list-table::
    :header-rows: 1
@@ -435,12 +438,24 @@ slot decides the switch: SWITCHED in VERIFIED, FAILED with result 2 in
 BRIDGED or ALIGNED. The MFN is taken from the active lane's block.
 
 The switch multiframe is loaded in the cycle in which the bridge is seen and
-reads 0 from ARM until then. A compare that reaches the move in that cycle,
-of a read made three cycles earlier and possibly before the ARM, of an owned
-overhead block with MFN 0 is taken against that 0 and sends the move to
-FAILED with result 2 in its first cycle in BRIDGED. This is a fault of releases 1.0 to 1.2, and it
-is listed for a later change. A move that fails so can be released and armed
-again.
+reads 0 from ARM until then. A compare that reaches the move while its state
+is ARMED, the bridge cycle included, decides nothing, so the switch check
+acts in BRIDGED, ALIGNED and VERIFIED only, against the switch multiframe
+that the bridge carried. A switch multiframe that the read side has already
+reached by the bridge cycle is not lost:
+
+- the next read of that multiframe on one of the move's owned slots in
+  BRIDGED or ALIGNED fails the move with result 2 (a client of several slots
+  reads it on each of them);
+- if no such read comes before the alignment, the alignment finds the switch
+  multiframe passed and fails the move with result 3.
+
+Releases 1.0 to 2.2 took a compare in the bridge cycle against the 0 left by
+ARM, so an owned overhead block with MFN 0 compared in that cycle sent a
+correct move to FAILED with result 2 in its first cycle in BRIDGED. The rule
+above is release 2.3's. Its layout is not built yet, so a chip that takes
+release 2.2 keeps the fault, and a host that sees a move fail so releases it
+and arms it again (Drywall-DEFRAG specification, section Release 2.3).
 
 After a switch the table is left as it is when the move is released, so the
 client stays on its new lanes with the same logical slots and tags. RELEASE

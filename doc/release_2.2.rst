@@ -186,6 +186,35 @@ The worst setup path at SS (+4.5 ps) runs from
 capture comes 46.7 ps early. The threshold recovery left every path at 10 ps
 on the flow's extraction, and sign-off reads this one 5.5 ps worse.
 
+The capture register is not early. ``make eco3-capture-clock`` reports both
+clock paths on sign-off's slow parasitics: the flag's latest clock arrival is
+282.4 ps, within a picosecond of its launch register's 281.5 ps and of its
+leaf's five other sinks (282.1 to 282.7 ps). It hangs on
+``clkbuf_leaf_44_clock_tap_maps_out`` (BUFx4f, six loads), under
+``clkbuf_leaf_3_clock_tap_maps_out``, the maps tap and its balance buffer,
+while the select register is on the west inner tap. The two clock paths share
+only the trunk down to ``clock_trunk_centre`` (141.7 ps). The 230.9 ps is the
+capture path taken early, at the lower OCV derate and with its faster slews,
+over about 140 ps of branch that is not shared. Common-path pessimism removal
+gives back 24.2 ps for the trunk, and the rest, about 26 ps, is OCV on the two
+branches. The same report puts this path at +4.2 ps with the flow's timer.
+
+A next layout would change two things:
+
+- The egress registers of one output half (select, mismatch flag and their
+  logic) belong under one tap, here the west inner tap of their data, so that
+  the clock paths share the tap and its first level and about 20 ps of OCV
+  pessimism is removed from the block's worst path.
+- The threshold recovery keeps a margin that covers the correlation that R73
+  measured: sign-off read the flow's extraction up to 5.5 ps optimistic, so
+  a margin of 16 ps instead of 10 ps would leave sign-off's worst path near
+  +10 ps by that correlation, at the cost of fewer cells returned to RVT.
+  This was reasoned from R73's figures, not built, since release 2.2 is not
+  laid out again. That margin also
+  matters for any later metal change: release 2.3's switch check could not
+  tap the contexts' state decodes, whose paths the recovery had taken to a
+  few picoseconds (R82).
+
 Closed
 ------
 

@@ -747,3 +747,97 @@ report, sign-off and the target script.
    * - Clock tree cells on ``core_clk``
      - 869
      - 552
+
+Release 2.3 (ECO 3 on release 2.2)
+----------------------------------
+
+Release 2.3 is release 2.2 with one function fault of the move controller
+removed: the switch check in the bridge cycle. States, events, results,
+COUNT, the guard, latency, ports, pins, pin order, register map, die and
+clock tree are release 2.2's, and it takes release 2.2's place in the chip.
+The rule below is specified, the RTL patch and the bench follow it, and the
+patched copy passes every run. The layout is not built yet: the change could
+not be made in the metal layers of release 2.2 (see below), and the
+functional ECO that the plan then asks for is the next step.
+
+Switch check
+~~~~~~~~~~~~
+
+A compare that reaches a context while its state register reads ARMED
+decides nothing. The switch check acts in BRIDGED, ALIGNED and VERIFIED only,
+against the switch multiframe that the bridge carried, so the multiframe
+number read in the bridge cycle, when the switch multiframe register still
+holds the 0 left by ARM, no longer decides anything. A switch multiframe that
+the read side has already reached by the bridge cycle is not lost:
+
+- the next owned read of that multiframe in BRIDGED or ALIGNED fails the move
+  with result 2, as before (a client of several slots reads it on each of
+  them);
+- if none comes before alignment, alignment finds the switch passed and fails
+  the move with result 3.
+
+In the RTL the switch flag of each context loads ``switch_read`` held at 0
+while the state register reads ARMED. The flag is read in no other state than
+BRIDGED, ALIGNED and VERIFIED, so this is the smallest change in the netlist.
+
+MISMATCHES
+~~~~~~~~~~
+
+MISMATCHES stays as in release 2.2 (Drywall-DEFRAG interface, section
+Compare): a late compare of a read made in the three cycles before the ARM
+can add to it in ARMED and BRIDGED. Its hold needs, in every context, the ARM
+clear and the ARMED-or-BRIDGED decode on the count register, two spare gates
+a context with the nets that release 2.2's netlist has. The switch check
+takes 26 to 28 of the move controller's 44 spare gates, which leaves 16 to 18
+for 32, so the hold was not attempted and is listed open for the next
+base-layer release. The bench keeps the case as a pending run (``armmismatch``).
+
+What reads return
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Switch check
+     - MATCHED
+     - MISMATCHES
+   * - IDLE, FAILED, SWITCHED
+     - decides nothing
+     - as release 2.2
+     - as release 2.2
+   * - ARMED (bridge cycle included)
+     - decides nothing
+     - 0
+     - late compares of reads made before the ARM only
+   * - BRIDGED, ALIGNED
+     - a read of the switch multiframe gives result 2
+     - 0 in BRIDGED and the first ALIGNED cycle, then counts from the guard
+     - as in BRIDGED up to the guard, then counts
+   * - VERIFIED
+     - a read of the switch multiframe switches
+     - counts
+     - counts
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change was traced in the netlist from each context's switch flag to the
+reset that clears it (the only signal that every value of the flag needs),
+with the owner, multiframe and command registers held for each context so
+that the rare condition in which the change shows is seen. It was mapped
+onto the spare gates of the move controller's four groups for all contexts
+at once, by the smallest latest estimate (``make eco3``). No net carries the
+ARMED decode alone, so 10 to 12 contexts need two gates, and 26 to 28 of the
+44 are used. Only one group lies within 22 um of the contexts; the others are
+40 to 100 um away.
+
+Every circuit reads a decode of the context's state, and those decodes start
+release 2.2's tightest paths, into the lookup's map clock gates, with 0.6 to
+22.8 ps of setup in the flow's extraction. A branch to a far group loads the
+decode: the best mapping met every new net but lost 132.5 ps on a decode
+that kept 6.2 ps in release 2.2, and with a rule that keeps 20 ps on a tapped
+decode no context finds a circuit. The switch check therefore becomes a
+functional ECO on release 2.2's database, as ECO 1 was, with one new gate
+beside each switch flag and the decode free to be sized. The records are in
+the runs table (R79 to R84).
