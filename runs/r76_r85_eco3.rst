@@ -157,7 +157,8 @@ and the corner's worst slack (ECO 2's stages, ``make eco3``).
    * - R84
      - that rule on the state decodes alone
      - 0
-     - no circuit for any context
+     - each context has 24 to 68 circuits of one or two gates, and none finds
+       inputs within the rule in any group
 
 R80 shows the cost of distance with weak drivers. Context 10's NAND2x1 in the
 farthest group read a reset leaf of 38 loads at 583.6 ps and drove 10.5 fF

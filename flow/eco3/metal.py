@@ -547,6 +547,10 @@ def main():
                 best_options[key] = option
         options[index] = sorted(best_options.values(), key=lambda option: option[0])
     placeable = [index for index in options if options[index]]
+    for index, request in enumerate(requests):
+        print('group %s: %d circuits, %d options in the spare groups%s' % (
+            request['group'], len(request['circuits']), len(options[index]),
+            ', earliest estimate %.1f ps' % options[index][0][0] if options[index] else ''))
 
     def search(bound, order, chosen, budget):
         if not order:

@@ -10,6 +10,8 @@ resize overhead takes the client from the new slots, so the fabric sees the
 client on the same logical slots before and after. It is hardened flat as one
 level, `defrag`, in ASAP7 with 16 SRAM macros, at 1.0625 GHz (releases 1.0 to
 1.2) and at 1.2 GHz (releases 2.0 to 2.2, all in the same place on the chip).
+Release 2.2 is the newest layout; release 2.3, a fix of the move controller
+in its metal layers, is specified and tested but has no layout yet.
 
 ![Routed layout of release 2.2](doc/images/defrag_1200lpr_routed.png)
 
@@ -23,18 +25,27 @@ level, `defrag`, in ASAP7 with 16 SRAM macros, at 1.0625 GHz (releases 1.0 to
 | 2.0 | 3e12110 | 1.2 GHz grade of release 1.2 | R54 (faaddca1) | SIGNOFF PASS (R56) |
 | 2.1 | ad51ad1 | power recovery of release 2.0 | R66 (207c622e) | SIGNOFF PASS (R67) |
 | 2.2 | 6c85ab9 | new layout of release 2.1 | R73 (2b04a154) | SIGNOFF PASS (R74) |
+| 2.3 (ECO 3) | not released | switch check held in ARMED, on release 2.2 | none: not closed in metal (R80 to R84) | not run |
 
 Release 2.2 is release 2.1's netlist laid out again: same function, ports,
-pins, pin order, register map, die and 833 ps period, so it drops into
-release 2.1's place. It closes `tclk` insertion, which release 2.1 missed
-(350.3 ps against 340), and recovers cells: the tree builder's root buffers
-under every tap and clock gate are merged into their drivers, the taps are
-balanced, the macros' schedule chains start at a trunk of their own, the
-pointer copies have a leaf of their own, LVT and SLVT cells go back to RVT on
-the routed wires, and hold is repaired only where an end misses. Each release
-note (`doc/release_*.rst`) gives that release's runs, figures, limiting path,
-open items and what sign-off left out; the integration notes cover the
-hand-off views.
+pins, pin order, register map, die and 833 ps period. It closes `tclk`
+insertion, which release 2.1 missed, and recovers cells. Each release note
+(`doc/release_*.rst`) gives that release's runs, figures, limiting path, open
+items and what sign-off left out; the integration notes cover the hand-off
+views.
+
+Release 2.3 is to fix two faults of the move controller that every release
+since 1.2 lists (design review E2-5, E2-S1) in the metal layers of release
+2.2. The switch check is specified (a compare that reaches an ARMED context
+decides nothing), the RTL patch and the bench cases are in `eco/eco3.patch`,
+and the patched copy passes every bench run while release 2.2's sources fail
+the new ones (R78). The MISMATCHES hold needs 32 spare gates against the 16 to
+18 that the switch check leaves, so it was listed open before any attempt
+(R79). The switch check itself did not close in five mappings onto the spare
+cells: every circuit taps a decode of the context's state, and those decodes
+start release 2.2's tightest paths, so a branch to a spare group 20 to 100 um
+away cost up to 132.5 ps (R82). By the plan it becomes a functional ECO on
+release 2.2's database, which is not done yet (review finding V-6).
 
 ## Targets and results
 
@@ -64,40 +75,42 @@ notes.
 | Pins, order, outline | frozen | release 2.0's, 0 changes | release 2.1's, 0 changes |
 | Routing, DRC, LVS | clean | clean | 0 router markers, DRC clean on the 36 windows checked of 180, LVS clean as traced to cell pins |
 
-Release 2.2's power on the workload at 1.2 GHz is 76.3 mW at TT (R73), against release 2.1's 76.9 mW; its split by part, its steady window at full load and its move window were not measured (`make respin-power` was not run to its end). The SRAM views are typical-only models, so timing through the
-macros, power and IR drop are estimates.
+Release 2.2's power on the workload is 76.3 mW at TT (R73) against release 2.1's 76.9 mW. POWER_SPLIT
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface, register-port and integration notes, skew
-  schedule and design review (findings S-1 to S-5 of the respin included).
-- RTL frozen at commit 8805c74, with release 2.1's patch; release 2.2 has no
-  RTL change.
-- Releases 1.0 to 2.1 with SIGNOFF PASS of their release runs and their
-  hand-off views.
-- Release 2.2: SIGNOFF PASS (R73, 29 checks) with `tclk` at 327.0 ps against 340, power, cell area and leakage under their goals, its hand-off views, and every own check passing. See the release note Release 2.2.
+  schedule and design review (findings up to V-6 of release 2.3's plan).
+- Releases 1.0 to 2.2 with SIGNOFF PASS of their release runs and their
+  hand-off views; release 2.2 at `tclk` 327.0 ps against 340, with power,
+  cell area and leakage under their goals.
+- Release 2.3's rule, RTL patch and bench: the switch check's three cases and
+  four mutants of the changed line, each killed (R78).
+- Release 2.2's worst path explained: its capture clock is not early; the
+  46.7 ps are OCV on two taps that share only the trunk (release note 2.2).
 
-Open (finding IDs are those of the design review):
+Open (finding IDs are those of the design review; `signoff/pending` lists
+the first three):
 
-- Release 2.1's `tclk` insertion, 350.3 ps, stays over its 340 ps and the
-  specification's 350 ps (listed in `signoff/pending`); release 2.2 replaces
-  it.
-- Release 2.0's timing model is 9.0 to 9.4 ps late on 30 `hrdata` arcs
-  (listed in `signoff/pending`; cause found in R60, fixed from release 2.1 on).
-- Release 1.0's RTL proof leaves three compare points to 20,000 random
-  cycles, and its model check fails on `hresp`.
-- MISMATCHES may count compares of reads made in the three cycles before an
-  ARM (E2-S1), and a compare in the bridge cycle with MFN 0 fails the move
-  (E2-5).
-- Release 2.2: the gated registers still lag the ungated ones by 11 ps on the
-  mean (context gates at the east outer tap by up to 28 ps); `tclk` is met
-  in absolute terms by the merged levels and the tap balance, not by removing
-  that lag. Two mutants of release 2.1 survive that only the assertions catch,
-  and one argued difference from release 2.0 is not simulated.
-- Placed cells are under the specification's about 50,000, and scan chains
-  are balanced only within each clock.
+- Release 2.3 has no layout: the switch check did not close in the metal
+  layers (V-6), and the functional ECO that the plan then asks for is not
+  done. MISMATCHES stays as in release 2.2 (E2-S1, V-5) with the bench's
+  `armmismatch` as a pending run.
+- Release 2.1's `tclk` insertion, 350.3 ps, stays over 340 ps; release 2.2
+  replaces it. Release 2.0's timing model is up to 9.4 ps late on 30
+  `hrdata` arcs.
+- Release 2.2: setup at SS is +4.5 ps, since the threshold recovery took paths
+  to 10 ps on the flow's extraction, which reads up to 5.5 ps optimistic; the
+  gated registers lag the ungated ones by 11 ps on the mean.
+- Release 1.0's RTL proof leaves three compare points to 20,000 random cycles,
+  and its model check fails on `hresp`; two mutants of release 2.1 survive
+  that only the assertions catch, and one argued difference from release 2.0
+  is not simulated.
+- Placed cells are under the specification's about 50,000, scan chains are
+  balanced only within each clock, and the SRAM views are typical-only, so
+  timing through the macros, power and IR drop are estimates.
 - Sign-off leaves out glitch power, the shift mode's crossings, antenna rules
   and device extraction, and uses one RC rule set for both corners.
 
@@ -107,34 +120,33 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs, side by side, the sign-off command on the RTL and testbench of every
-configuration (`--only lock,design,bench,coverage,mutants`), and for releases
-1.0, 2.0, 2.1 and 2.2 the flow through global placement with scan stitched,
-the floorplan and scan check, the equivalence proof of the stitched netlist
-against the RTL, and `signoff run --early` on the placed design. Release 2.2
-shares release 2.1's netlist and bench, so it adds only its flow.
+It runs, side by side, the sign-off command's lock and design checks for
+releases 1.0 to 2.0, whose RTL and bench are frozen; bench and coverage for
+release 2.1's sources, which release 2.2 shares; bench, coverage and mutants
+for release 2.3's patched copy; and for releases 1.0, 2.0, 2.1 and 2.2 the
+flow through global placement with scan stitched, the floorplan and scan
+check, the equivalence proof of the stitched netlist against the RTL, and
+`signoff run --early` on the placed design. CI_TIME
 
-`make signoff` rebuilds every release from a clean checkout and signs it off:
-it makes the sources of all releases and the netlist that 2.1 and 2.2 share
-first, then runs four chains side by side at the pinned thread count (release
-1.0 and its two ECOs, 2.0, 2.1, 2.2), with at most two sign-off runs at
-once, since four at once took the machine's 47 GB. A release's sign-off
-waits until the chain that builds its predecessor's routed DEF, which its
-frozen check reads, has finished its layouts. Each chain builds its release to GDS and
-views, prints the routed DEF checksum, runs sign-off and the own checks (scan
-shift simulation, four-state reset check, target measurements, pin,
-constraint and model checks, the assertion cases and the unchanged-register
-proof for 2.1 and 2.2), and goes on past a failing step. A summary prints
-every checksum and verdict, and the run ends with an error while any step
-fails; release 2.0's model check fails as listed. From a clean checkout of 6c85ab9 it took 10,963 s on 15 cores (R75), rebuilt all six releases with their checksums and signed off all but release 2.0, whose frozen check ran before release 1.2's DEF existed; commit 643316a adds that wait and was not run again end to end.
+`make signoff` rebuilds every release from a clean checkout and signs it off,
+in four chains side by side at the pinned thread count (release 1.0 and its
+two ECOs, 2.0, 2.1, 2.2), with at most two sign-off runs at once, since four
+took the machine's 47 GB. A release's sign-off waits for the chain that builds
+its predecessor's routed DEF, which its frozen check reads. Each chain builds
+its release to GDS and views, prints the routed DEF checksum, runs sign-off
+and the own checks (scan shift simulation, four-state reset check, target
+measurements, pin, constraint and model checks, the assertion cases and the
+unchanged-register proof for 2.1 and 2.2), and goes on past a failing step.
+SIGNOFF_TIME
 
-Other targets: `make respin` (release 2.2 to GDS, about 15 minutes on 8
-threads), `make respin-clock-stage` (the clock-tree stage accepted by the
-target script on placed wires), `make respin-views`, `make respin-own-checks`,
-`make respin-power` (power split of 2.1 and 2.2), `make clock-report`, `make
-hold-cells`, `make hold-ports`, and the targets of the earlier releases listed
-in their release notes. Run layouts at `THREADS=8`: results repeat exactly at
-a fixed thread count.
+ECO 3's targets: `make eco3-bench-record` (the new bench on release 2.2's
+sources and the pending run), `make eco3-candidates` (trace and spare
+inventory), `make eco3` (the mapping and the metal stages, which stop at the
+check stage or, with the last mapping, at the rewiring), `make
+eco3-capture-clock`. Other targets: `make respin`, `make respin-views`, `make
+respin-own-checks`, `make respin-power` (power split of 2.1 and 2.2), and
+those listed in the release notes. Run layouts at `THREADS=8`: results repeat
+exactly at a fixed thread count.
 
 The project needs the `signoff` command installed on the machine, which is
 the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
@@ -148,7 +160,7 @@ and KLayout draw the pictures and merge the GDS. Build results go to
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0, in `rtl/files.f` order |
-| `eco/` | Patches of ECO 1 and ECO 2 to the RTL and testbench, and their make rules |
+| `eco/` | Patches of ECO 1 to ECO 3 to the RTL and testbench, and their make rules |
 | `grade/` | The 1.2 GHz grade: make rules, settings, schedule table, release 1.2's pin table |
 | `lowpower/` | Release 2.1: RTL patch, make rules, settings, schedule table, power split |
 | `respin/` | Release 2.2: make rules, settings, schedule table, target limits |
@@ -161,4 +173,4 @@ and KLayout draw the pictures and merge the GDS. Build results go to
 | `doc/` | Specification, notes, design review, release notes, routed pictures |
 | `runs/` | Table of runs and a record of each run that decided something |
 
-The figures above come from commit e81d10d (release 2.2's layout, R73) and b81ab5d (release 2.1's, R66).
+The figures above come from commit e81d10d (release 2.2's layout, R73) and b81ab5d (release 2.1's, R66); release 2.3's records from this README's commit, at the runs named.
