@@ -170,10 +170,97 @@ under sign-off's, and the placed estimate 335.0 ps (``make correlation``).
 Power by part
 -------------
 
-The split by part on the workload, its steady window at full load and the
-moves window (``make respin-power``) was not measured: its runs were stopped
-when four sign-off runs filled the machine's memory, and were not run again.
-Only sign-off's workload figure (76.26 mW) stands.
+Sign-off's power at TT by part (``make respin-power``, R85), in mW, on the
+whole workload run, on its steady window at full load and on the moves window
+with a move in progress in every context:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - 2.1 workload
+     - 2.1 steady
+     - 2.1 moves
+     - 2.2 workload
+     - 2.2 steady
+     - 2.2 moves
+   * - SRAM clock pins
+     - 25.46
+     - 58.19
+     - 61.64
+     - 25.46
+     - 58.19
+     - 61.64
+   * - SRAM stated figures
+     - 36.16
+     - 36.16
+     - 36.16
+     - 36.16
+     - 36.16
+     - 36.16
+   * - SRAM other pins
+     - 0.33
+     - 0.76
+     - 0.77
+     - 0.33
+     - 0.76
+     - 0.77
+   * - Clock tree
+     - 5.08
+     - 6.71
+     - 9.83
+     - 4.32
+     - 5.31
+     - 7.55
+   * - Clock gates
+     - 0.84
+     - 1.21
+     - 1.53
+     - 1.08
+     - 1.73
+     - 2.53
+   * - Registers
+     - 5.07
+     - 9.38
+     - 12.09
+     - 5.07
+     - 9.39
+     - 12.10
+   * - Hold buffers
+     - 0.34
+     - 0.38
+     - 0.38
+     - 0.26
+     - 0.25
+     - 0.25
+   * - Logic
+     - 1.48
+     - 3.09
+     - 3.75
+     - 1.47
+     - 3.05
+     - 3.72
+   * - Leakage
+     - 2.15
+     - 2.15
+     - 2.14
+     - 2.12
+     - 2.12
+     - 2.11
+   * - Total
+     - 76.91
+     - 118.03
+     - 128.30
+     - 76.26
+     - 116.96
+     - 126.83
+
+The SRAMs and the registers are the same in both releases. Release 2.2's
+clock tree takes 0.8 to 2.3 mW less than release 2.1's, where the root
+buffers were merged, and its clock gates 0.2 to 1.0 mW more; that rise was
+not analysed. Leakage here is sign-off's at TT with the SRAMs'
+figures, not the flow's cell leakage at SS. Release 2.3 has no layout, so its
+column is not measured.
 
 The path that limits it
 -----------------------

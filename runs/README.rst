@@ -673,6 +673,96 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - 0
      - 0
      - 10,963 s, exit 2; all six DEF MD5s reproduced (e20bae19, 31fa194b, 9cba70dc, faaddca1, 207c622e, 2b04a154); SIGNOFF PASS for 1.0, 1.1, 1.2, 2.1, 2.2; 2.0 FAIL on its frozen check only, which ran before the chain of 1.0 had built release 1.2's DEF (fixed in 643316a, not rerun); 2.0's model check fails as listed
+   * - R76
+     - 1409f9c, ``.ci/run`` from a clean clone with an empty home, machine nearly idle
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2,097 s, exit 2: every lock check failed because the clone predated the lock of release 2.3; the rest passed; the function lanes of the frozen releases took up to 2,070 s
+   * - R77
+     - 75695e1, ``make signoff THREADS=8`` in a clean clone with an empty home
+     - GDS of all six, sign-off and own checks of each
+     - +4.5 (2.2)
+     - 0
+     - +8.9 (2.2)
+     - 0
+     - 0
+     - MSRUN_RESULT
+   * - R78
+     - d2cce54, ``make eco3-bench-record`` and the patched bench on scratch copies
+     - bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 2.2's sources fail run 9 (bridgecycle, bridgepassed) and the pending run armmismatch; the patched copy passes all twelve runs with seeds 1 and 2; 4 of 4 mutants of the changed line killed
+   * - R79
+     - 8a3b923, ``make eco3-candidates``, stages ``40_eco3_before``
+     - baseline
+     - +21.0 (switch flags)
+     - not run
+     - +87.0 (FF)
+     - not run
+     - not run
+     - 64 changed registers traced with bias registers held; spare groups 3 to 108 um from the contexts; MISMATCHES hold 32 gates against 15 to 18 left, listed open
+   * - R80
+     - 8a3b923, mapping by strongest driver, ``make eco3``
+     - routed, check stage
+     - -133.1
+     - -6,091.6
+     - +33.5
+     - 0
+     - 0
+     - 27 spares; 10 new nets and 19 spare inputs (slew) miss
+   * - R81
+     - working tree between 3134c39 and d2cce54, inputs by arrival and wire with drive credit
+     - routed, check stage
+     - -167.7
+     - -26,904.3
+     - +33.5
+     - 0
+     - 0
+     - 28 spares; every group on the reset's root, 20 slew misses
+   * - R82
+     - working tree between 3134c39 and d2cce54, no drive credit
+     - routed, check stage
+     - -132.5
+     - -6,965.1
+     - +33.5
+     - 0
+     - 0
+     - 26 spares; every new net meets; a state decode of 6.2 ps loaded to 64 um
+   * - R83
+     - working tree between 3134c39 and d2cce54, 20 ps kept on every tapped net
+     - mapping
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no circuit: the reset's root has -2.9 ps
+   * - R84
+     - d2cce54, 20 ps kept on tapped state decodes
+     - mapping
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - no context finds inputs in any group; switch check listed for a functional ECO
+   * - R85
+     - ``make respin-power``
+     - power
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2.1 / 2.2 at TT: workload 76.91 / 76.26, steady 118.03 / 116.96, moves 128.30 / 126.83 mW
 
 Records
 -------
@@ -710,3 +800,8 @@ Records
   arrivals and hold cells by class, the ideas judged at the clock-tree stage,
   the three attempts on ``tclk``, the threshold recovery, and the sign-off
   and release of 2.2.
+- R76 to R85 (``r76_r85_eco3.rst``) cover CI on a nearly idle machine, the
+  make signoff run of 643316a's wait, release 2.3's bench on release 2.2's
+  sources, the baseline and spare count of ECO 3, the five mappings of the
+  switch check that did not close in the metal layers, and the power split of
+  releases 2.1 and 2.2.

@@ -199,7 +199,33 @@ that each mapping touched (R82).
 Power of releases 2.1 and 2.2 by part (R85)
 -------------------------------------------
 
-See the README and the note of release 2.2, section Power by part.
+``make respin-power`` ran sign-off's power check on the moves window and on
+the workload's steady window for releases 2.1 and 2.2 (about 30 minutes each
+on 4 threads beside other runs), with the workload figures of R66 and R73:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at TT
+     - 2.1
+     - 2.2
+   * - Workload
+     - 76.91
+     - 76.26
+   * - Steady window, full load
+     - 118.03
+     - 116.96
+   * - Moves window
+     - 128.30
+     - 126.83
+   * - Clock tree (workload, steady, moves)
+     - 5.08, 6.71, 9.83
+     - 4.32, 5.31, 7.55
+   * - Clock gates (same)
+     - 0.84, 1.21, 1.53
+     - 1.08, 1.73, 2.53
+
+The full split is in the note of release 2.2, section Power by part.
 
 What was not run
 ----------------

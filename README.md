@@ -75,7 +75,7 @@ notes.
 | Pins, order, outline | frozen | release 2.0's, 0 changes | release 2.1's, 0 changes |
 | Routing, DRC, LVS | clean | clean | 0 router markers, DRC clean on the 36 windows checked of 180, LVS clean as traced to cell pins |
 
-Release 2.2's power on the workload is 76.3 mW at TT (R73) against release 2.1's 76.9 mW. POWER_SPLIT
+Release 2.2's power on the workload is 76.3 mW at TT (R73) against release 2.1's 76.9 mW. By part (R85), on the steady window at full load release 2.2 takes 116.96 mW against 118.03, and with a move in progress in every context 126.83 against 128.30, the clock tree 0.8 to 2.3 mW lower (release note 2.2).
 
 ## What is closed and what is open
 
