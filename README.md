@@ -27,25 +27,18 @@ in its metal layers, is specified and tested but has no layout yet.
 | 2.2 | 6c85ab9 | new layout of release 2.1 | R73 (2b04a154) | SIGNOFF PASS (R74) |
 | 2.3 (ECO 3) | not released | switch check held in ARMED, on release 2.2 | none: not closed in metal (R80 to R84) | not run |
 
-Release 2.2 is release 2.1's netlist laid out again: same function, ports,
-pins, pin order, register map, die and 833 ps period. It closes `tclk`
-insertion, which release 2.1 missed, and recovers cells. Each release note
+Release 2.2 is release 2.1's netlist laid out again, in its place, closing
+`tclk` insertion and recovering cells. Each release note
 (`doc/release_*.rst`) gives that release's runs, figures, limiting path, open
 items and what sign-off left out; the integration notes cover the hand-off
 views.
 
-Release 2.3 is to fix two faults of the move controller that every release
-since 1.2 lists (design review E2-5, E2-S1) in the metal layers of release
-2.2. The switch check is specified (a compare that reaches an ARMED context
-decides nothing), the RTL patch and the bench cases are in `eco/eco3.patch`,
-and the patched copy passes every bench run while release 2.2's sources fail
-the new ones (R78). The MISMATCHES hold needs 32 spare gates against the 16 to
-18 that the switch check leaves, so it was listed open before any attempt
-(R79). The switch check itself did not close in five mappings onto the spare
-cells: every circuit taps a decode of the context's state, and those decodes
-start release 2.2's tightest paths, so a branch to a spare group 20 to 100 um
-away cost up to 132.5 ps (R82). By the plan it becomes a functional ECO on
-release 2.2's database, which is not done yet (review finding V-6).
+Release 2.3 is to fix, in release 2.2's metal layers, two faults that every
+release since 1.2 lists (design review E2-5, E2-S1). Its switch check is
+specified, patched and tested (R78); the MISMATCHES hold was counted out of
+the spare cells (R79); and the switch check did not close on the spare cells,
+because every circuit taps a state decode on release 2.2's tightest paths
+(R80 to R84). It is next made as a functional ECO, as the plan asks.
 
 ## Targets and results
 
@@ -92,7 +85,7 @@ Closed:
   46.7 ps are OCV on two taps that share only the trunk (release note 2.2).
 
 Open (finding IDs are those of the design review; `signoff/pending` lists
-the first three):
+the first two items):
 
 - Release 2.3 has no layout: the switch check did not close in the metal
   layers (V-6), and the functional ECO that the plan then asks for is not
@@ -126,34 +119,31 @@ release 2.1's sources, which release 2.2 shares; bench, coverage and mutants
 for release 2.3's patched copy; and for releases 1.0, 2.0, 2.1 and 2.2 the
 flow through global placement with scan stitched, the floorplan and scan
 check, the equivalence proof of the stitched netlist against the RTL, and
-`signoff run --early` on the placed design. CI_TIME
+`signoff run --early` on the placed design. From a clean clone of 96af151 it passed in 3,035 s, beside a `make signoff` and
+four power runs on the same 15 cores; the release 2.3 lane's bench, coverage
+and mutants (27 of 30, 19 of 20 control, 614.8 Gb/s) were the longest part.
+On a nearly idle machine the earlier lanes took 2,097 s (R76); the new lanes
+were not timed idle.
 
 `make signoff` rebuilds every release from a clean checkout and signs it off,
 in four chains side by side at the pinned thread count (release 1.0 and its
-two ECOs, 2.0, 2.1, 2.2), with at most two sign-off runs at once, since four
-took the machine's 47 GB. A release's sign-off waits for the chain that builds
-its predecessor's routed DEF, which its frozen check reads. Each chain builds
-its release to GDS and views, prints the routed DEF checksum, runs sign-off
-and the own checks (scan shift simulation, four-state reset check, target
-measurements, pin, constraint and model checks, the assertion cases and the
-unchanged-register proof for 2.1 and 2.2), and goes on past a failing step.
+two ECOs, 2.0, 2.1, 2.2) with at most two sign-off runs at once. A release's
+sign-off waits for the chain that builds its predecessor's routed DEF. Each
+chain builds GDS and views, prints the routed DEF checksum, and runs sign-off
+and the own checks (scan shift, four-state reset check, targets, pin,
+constraint and model checks, assertion cases, unchanged-register proof),
+going on past a failing step. Release 2.3 is not in it yet.
 SIGNOFF_TIME
 
-ECO 3's targets: `make eco3-bench-record` (the new bench on release 2.2's
-sources and the pending run), `make eco3-candidates` (trace and spare
-inventory), `make eco3` (the mapping and the metal stages, which stop at the
-check stage or, with the last mapping, at the rewiring), `make
-eco3-capture-clock`. Other targets: `make respin`, `make respin-views`, `make
-respin-own-checks`, `make respin-power` (power split of 2.1 and 2.2), and
-those listed in the release notes. Run layouts at `THREADS=8`: results repeat
-exactly at a fixed thread count.
+Other targets: `make eco3-bench-record`, `make eco3-candidates`, `make eco3`
+(stops at its rewiring, R84), `make eco3-capture-clock`, `make respin`,
+`make respin-power`, and those in the release notes. Run layouts at
+`THREADS=8`, where results repeat exactly.
 
 The project needs the `signoff` command installed on the machine, which is
 the project's sign-off: only its verdict SIGNOFF PASS signs the block off.
-The synthesis, layout, simulation and equivalence tools, their versions and
-which step each one runs are listed in the Tools note in `tools/`. OpenROAD
-and KLayout draw the pictures and merge the GDS. Build results go to
-`build/`.
+The other tools, their versions and the step each runs are in the Tools note
+in `tools/`. Build results go to `build/`.
 
 ## Where things are
 
