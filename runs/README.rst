@@ -690,7 +690,7 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - +8.9 (2.2)
      - 0
      - 0
-     - MSRUN_RESULT
+     - 12,998 s (3 h 37 min) beside this session's other runs, exit 2; all six DEF MD5s reproduced within 56 minutes; SIGNOFF PASS for all six releases, release 2.0's frozen check included (643316a's wait works); failures only as listed: release 2.1's targets check on its tclk of 350.3 ps (which stops the rest of 2.1's own checks) and release 2.0's model check
    * - R78
      - d2cce54, ``make eco3-bench-record`` and the patched bench on scratch copies
      - bench

@@ -33,7 +33,22 @@ new lanes is in the README.
 ``make signoff THREADS=8`` ran from a clean clone of 75695e1 (1409f9c and the
 new lock) with an empty home, beside this session's other work. All six
 routed DEF MD5s were reproduced within 56 minutes (e20bae19, 31fa194b,
-9cba70dc, faaddca1, 207c622e, 2b04a154). Its end is in the README.
+9cba70dc, faaddca1, 207c622e, 2b04a154). It ended after 12,998 s (3 h 37 min,
+against R75's 10,963 s on a machine that ran only R74 beside it) with exit 2
+and::
+
+    defrag: SIGNOFF PASS
+    defrag_eco1: SIGNOFF PASS
+    defrag_eco2: SIGNOFF PASS
+    defrag_1200: SIGNOFF PASS
+    defrag_1200_lp: SIGNOFF PASS
+    defrag_1200_lp_respin: SIGNOFF PASS
+
+Release 2.0's frozen check passed, so the wait that 643316a added works. The
+two failing steps are the listed misses: release 2.1's target check fails on
+``insertion_delay_tclk 350.3 340 FAIL``, which stops the rest of release
+2.1's own checks, and release 2.0's model check. The wall time includes this
+session's ECO runs, power runs and CI dry run on the same cores.
 
 Release 2.3's bench on release 2.2's sources (R78)
 --------------------------------------------------

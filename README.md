@@ -133,7 +133,12 @@ chain builds GDS and views, prints the routed DEF checksum, and runs sign-off
 and the own checks (scan shift, four-state reset check, targets, pin,
 constraint and model checks, assertion cases, unchanged-register proof),
 going on past a failing step. Release 2.3 is not in it yet.
-SIGNOFF_TIME
+From a clean clone of 75695e1 with an empty home it took 12,998 s beside
+other runs (R77), rebuilt all six releases with their recorded checksums and
+gave SIGNOFF PASS for all six, release 2.0's frozen check included. It ends
+with an error on the listed misses alone: release 2.1's `tclk` in its target
+check, which stops that release's later own checks, and release 2.0's model
+check.
 
 Other targets: `make eco3-bench-record`, `make eco3-candidates`, `make eco3`
 (stops at its rewiring, R84), `make eco3-capture-clock`, `make respin`,
