@@ -661,11 +661,11 @@ not built yet.
    * - V-5
      - Release 2.2's move controller has 44 spare gates in four groups. The
        switch check needs one or two a context from the nets that exist (no
-       net carries the ARMED decode alone): 27 in the mapping. The count
-       hold needs the ARM clear, whose buffer tree has one polarity only,
-       and the ARMED-or-BRIDGED decode, so two gates a context (32). 17
-       gates are left, four of them NAND gates or inverters, all in the
-       group 100 um from the contexts.
+       net carries the ARMED decode alone): 26 to 29 in the mappings. The
+       count hold needs the ARM clear, whose buffer tree has one polarity
+       only, and the ARMED-or-BRIDGED decode, so two gates a context (32).
+       15 to 18 gates are left, and the NAND gates and inverters among them
+       are all in the group 100 um from the contexts.
      - serious
      - MISMATCHES is listed open for the next base-layer release, which
        should hold more gates of the NAND and inverter kinds beside the

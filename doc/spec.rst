@@ -788,7 +788,7 @@ Compare): a late compare of a read made in the three cycles before the ARM
 can add to it in ARMED and BRIDGED. Its hold needs, in every context, the ARM
 clear and the ARMED-or-BRIDGED decode on the count register, two spare gates
 a context with the nets that release 2.2's netlist has. The switch check
-takes 26 to 28 of the move controller's 44 spare gates, which leaves 16 to 18
+takes 26 to 29 of the move controller's 44 spare gates, which leaves 15 to 18
 for 32, so the hold was not attempted and is listed open for the next
 base-layer release. The bench keeps the case as a pending run (``armmismatch``).
 
