@@ -53,7 +53,7 @@ ci-grade-function: $(GRADE_DESIGN)
 
 # The patched copy of ECO 3 runs the whole bench, coverage and mutants at 0.833 ns.
 ci-eco3-function: $(ECO3_DESIGN)
-	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco3-function -j 4
+	signoff run $(ECO3_SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-eco3-function -j 8
 
 ci-grade-flow: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory grade-place-gpl THREADS=$(THREADS)

@@ -24,8 +24,12 @@ aim, and the function lanes of the frozen releases were its longest part.
 CI now runs the lock and design checks alone for releases 1.0 to 2.0, whose
 RTL and bench are frozen (their bench, coverage and mutants run in ``make
 signoff``), bench and coverage for release 2.1's sources, and the whole
-bench, coverage and mutants for the patched copy of ECO 3. Its time with the
-new lanes is in the README.
+bench, coverage and mutants for the patched copy of ECO 3. With the new lanes
+it passed from a clean clone of 96af151 in 3,035 s beside ``make signoff`` and
+four power runs, and from a clean clone of 18cdad9 on an idle machine in
+2,561 s, where the ECO 3 lane's bench took 2,017 s and its mutants ended at
+2,537 s while the other lanes had ended by 1,080 s. That lane was then given
+8 threads instead of 4, which was not timed.
 
 ``make signoff`` of 643316a's wait (R77)
 ----------------------------------------

@@ -122,8 +122,10 @@ check, the equivalence proof of the stitched netlist against the RTL, and
 `signoff run --early` on the placed design. From a clean clone of 96af151 it passed in 3,035 s, beside a `make signoff` and
 four power runs on the same 15 cores; the release 2.3 lane's bench, coverage
 and mutants (27 of 30, 19 of 20 control, 614.8 Gb/s) were the longest part.
-On a nearly idle machine the earlier lanes took 2,097 s (R76); the new lanes
-were not timed idle.
+On an idle machine, from a clean clone of 18cdad9, it passed in 2,561 s: the
+release 2.3 lane's bench took 2,017 s and its mutants ended at 2,537 s, while
+every other lane had ended by 1,080 s. That lane now runs on 8 threads
+instead of 4, which was not timed; CI stays over its 20-minute aim.
 
 `make signoff` rebuilds every release from a clean checkout and signs it off,
 in four chains side by side at the pinned thread count (release 1.0 and its
