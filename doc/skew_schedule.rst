@@ -206,9 +206,10 @@ first sizing needed is taken out again if the chain is then late.
 
 - Maps, -50 ps, buffer write clocks, -40 ps, and read clocks, -35 ps, for
   release 2.1's reasons. They are met on release 2.2's own tree and not
-  relaxed by release 2.1's slacks (design review S-3). On routed wires they
-  land 1 to 8 ps earlier than placed: -51.3, -47.5 and -41.3 ps on R73's
-  sign-off parasitics.
+  relaxed by release 2.1's slacks (design review S-3). On R73's sign-off
+  parasitics they land at -51.3, -47.5 and -41.3 ps, 1 to 8 ps earlier than
+  their entries, and no macro pin takes a hold cell, so the write and read
+  pins no longer need the hold buffers that release 2.1 counted on.
 - Read-pointer loop registers, 0 ps. The copies have a leaf of their own
   from their tap, so they reach any entry, and they land 10 to 13 ps later on
   routed wires than placed (+21.0 ps at an entry of +10 in R72, where they
