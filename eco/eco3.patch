@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
+--- a/design.json	2026-12-25 05:31:11.000792061 +0000
++++ b/design.json	2026-12-25 05:31:11.005260675 +0000
 @@ -71,7 +71,7 @@
        "+test=mapwrite",
        "+test=corereset",
@@ -10,10 +10,155 @@ diff -ruN a/design.json b/design.json
        "+test=jump",
        "+test=regs",
        "+test=contexts +then=rearm"
+diff -ruN a/rtl/defrag.sv b/rtl/defrag.sv
+--- a/rtl/defrag.sv	2026-12-25 05:31:11.000014165 +0000
++++ b/rtl/defrag.sv	2026-12-25 05:31:28.053884163 +0000
+@@ -133,6 +133,8 @@
+   logic                     load_valid;
+   logic [3:0]               load_move;
+   logic [7:0]               load_offset;
++  logic [3:0]               lanes_move;
++  logic [3:0]               move_lanes;
+   logic [5:0]               move_events;
+   logic [3:0][MOVES-1:0]    sight_old;
+   logic [3:0][MOVES-1:0]    sight_new;
+@@ -391,6 +393,8 @@
+     .load_valid    (load_valid),
+     .load_move     (load_move),
+     .load_enable   (load_enable),
++    .lanes_move    (lanes_move),
++    .move_lanes    (move_lanes),
+     .entries       (entries)
+   );
+ 
+@@ -419,6 +423,8 @@
+     .compare_overhead (compare_overhead),
+     .compare_mfn      (compare_mfn),
+     .offsets          (offsets),
++    .lanes_move       (lanes_move),
++    .new_lanes        (move_lanes),
+     .command_write    (context_write),
+     .command_move     (context_move),
+     .command_client   (context_command_client),
 diff -ruN a/rtl/defrag_move_ctrl.sv b/rtl/defrag_move_ctrl.sv
---- a/rtl/defrag_move_ctrl.sv
-+++ b/rtl/defrag_move_ctrl.sv
-@@ -342,6 +342,8 @@
+--- a/rtl/defrag_move_ctrl.sv	2026-12-25 05:31:10.999455269 +0000
++++ b/rtl/defrag_move_ctrl.sv	2026-12-25 05:31:22.186182739 +0000
+@@ -33,6 +33,8 @@
+ 
+   // WRITE OFFSETS
+   input  logic [79:0][7:0]           offsets,
++  output logic [3:0]                 lanes_move,
++  input  logic [3:0]                 new_lanes,
+ 
+   // HOST ACCESS
+   input  logic                       command_write,
+@@ -78,7 +80,6 @@
+   logic [MOVES-1:0][6:0]       old_slot;
+   logic [MOVES-1:0][7:0]       old_mfn;
+   logic [MOVES-1:0][11:0]      new_phase;
+-  logic [MOVES-1:0][1:0]       new_lane;
+   logic [MOVES-1:0][7:0]       switch_mfn;
+   logic [MOVES-1:0][2:0]       state;
+   logic [MOVES-1:0][1:0]       result;
+@@ -98,7 +99,6 @@
+   logic [6:0]                  grant_old_slot;
+   logic [7:0]                  grant_old_mfn;
+   logic [11:0]                 grant_new_phase;
+-  logic [1:0]                  grant_new_lane;
+   logic [7:0]                  grant_switch_mfn;
+   logic                        pick_valid_q;
+   logic [3:0]                  pick_move_q;
+@@ -106,18 +106,18 @@
+   logic [6:0]                  pick_old_slot_q;
+   logic [7:0]                  pick_mfn_q;
+   logic [11:0]                 pick_new_phase_q;
+-  logic [1:0]                  pick_lane_q;
+   logic [7:0]                  pick_smf_q;
+   logic [7:0]                  pick_base;
+   logic                        engine_valid_q;
+   logic [3:0]                  engine_move_q;
+   logic signed [11:0]          engine_delta_q;
+   logic [7:0]                  engine_base_q;
+-  logic [1:0]                  engine_lane_q;
++  logic [3:0]                  engine_lanes_q;
+   logic [7:0]                  engine_mfn_q;
+   logic [7:0]                  engine_smf_q;
+   logic signed [12:0]          engine_offset;
+-  logic signed [13:0]          engine_relative;
++  logic [3:0][13:0]            engine_relative;
++  logic [3:0]                  lane_legal;
+   logic signed [13:0]          window_low;
+   logic signed [13:0]          window_high;
+   logic [7:0]                  switch_gap;
+@@ -145,7 +145,6 @@
+     grant_old_slot = '0;
+     grant_old_mfn = '0;
+     grant_new_phase = '0;
+-    grant_new_lane = '0;
+     grant_switch_mfn = '0;
+     for (int move = MOVES - 1; move >= 0; move--) begin
+       if (ready[move]) begin
+@@ -155,7 +154,6 @@
+         grant_old_slot = old_slot[move];
+         grant_old_mfn = old_mfn[move];
+         grant_new_phase = new_phase[move];
+-        grant_new_lane = new_lane[move];
+         grant_switch_mfn = switch_mfn[move];
+       end
+     end
+@@ -178,7 +176,6 @@
+       pick_old_slot_q <= grant_old_slot;
+       pick_mfn_q <= grant_old_mfn;
+       pick_new_phase_q <= grant_new_phase;
+-      pick_lane_q <= grant_new_lane;
+       pick_smf_q <= grant_switch_mfn;
+     end
+   end
+@@ -198,21 +195,31 @@
+       engine_move_q <= pick_move_q;
+       engine_delta_q <= phase_delta(pick_new_phase_q, pick_old_phase_q);
+       engine_base_q <= pick_base;
+-      engine_lane_q <= pick_lane_q;
++      engine_lanes_q <= new_lanes;
+       engine_mfn_q <= pick_mfn_q;
+       engine_smf_q <= pick_smf_q;
+     end
+   end
+ 
++  // The table gives the lanes of the picked move's new slots, so that the
++  // window is checked against every lane that will take the new offset.
++  assign lanes_move = pick_move_q;
++
+   // WINDOW CHECK
+   assign engine_offset = 13'(signed'(engine_base_q)) + 13'(engine_delta_q);
+-  assign engine_relative = 14'(engine_offset) - 14'(signed'(skew[engine_lane_q]));
+   assign window_low = signed'(14'(delay)) - 14'sd124;
+   assign window_high = signed'(14'(delay)) - 14'sd4;
++
++  for (genvar lane = 0; lane < 4; lane++) begin : g_window
++    assign engine_relative[lane] = 14'(engine_offset) - 14'(signed'(skew[lane]));
++    assign lane_legal[lane] = !engine_lanes_q[lane]
++                              || (signed'(engine_relative[lane]) >= window_low
++                                  && signed'(engine_relative[lane]) <= window_high);
++  end
++
+   assign engine_legal = engine_offset >= -13'sd128
+                         && engine_offset <= 13'sd127
+-                        && engine_relative >= window_low
+-                        && engine_relative <= window_high;
++                        && lane_legal == '1;
+ 
+   assign switch_gap = engine_smf_q - engine_mfn_q;
+   assign engine_passed = switch_gap == 8'd0 || switch_gap[7];
+@@ -235,7 +242,6 @@
+     logic        new_valid_q;
+     logic [7:0]  new_mfn_q;
+     logic [11:0] new_phase_q;
+-    logic [1:0]  new_lane_q;
+     logic [7:0]  switch_mfn_q;
+     logic [7:0]  new_offset_q;
+     logic [7:0]  align_mfn_q;
+@@ -342,6 +348,8 @@
                             compare_mfn[1] == switch_mfn_q,
                             compare_mfn[0] == switch_mfn_q}) != '0;
  
@@ -22,7 +167,7 @@ diff -ruN a/rtl/defrag_move_ctrl.sv b/rtl/defrag_move_ctrl.sv
      always_ff @(posedge context_clk) begin
        if (!reset_n) begin
          mismatch_count_q <= '0;
-@@ -350,7 +352,7 @@
+@@ -350,7 +358,7 @@
        end else begin
          mismatch_count_q <= mismatch_count;
          match_count_q <= match_count;
@@ -31,9 +176,75 @@ diff -ruN a/rtl/defrag_move_ctrl.sv b/rtl/defrag_move_ctrl.sv
        end
      end
  
+@@ -494,11 +502,14 @@
+             guard_q <= guard_q + 8'd1;
+           end
+ 
+-          // Both counters saturate, the carry forcing every bit high.
+-          mismatches_q <= mismatches_sum[15:0] | {16{mismatches_sum[16]}};
++          // Both counters saturate, the carry forcing every bit high. Both hold at 0 while ARMED or
++          // BRIDGED, because compares read before the ARM still arrive for a few cycles after it.
++          if (open) begin
++            mismatches_q <= '0;
++          end else begin
++            mismatches_q <= mismatches_sum[15:0] | {16{mismatches_sum[16]}};
++          end
+ 
+-          // MATCHED holds at 0 while ARMED or BRIDGED, because compares read before the ARM still
+-          // arrive for a few cycles after it.
+           if (mismatch_seen || open) begin
+             matched_q <= '0;
+           end else begin
+@@ -518,7 +529,6 @@
+       if (new_hits != '0) begin
+         new_mfn_q <= sight_mfn[new_pick];
+         new_phase_q <= sight_phase[new_pick];
+-        new_lane_q <= new_pick;
+       end
+     end
+ 
+@@ -528,7 +538,6 @@
+     assign old_slot[move] = old_slot_q;
+     assign old_mfn[move] = old_mfn_q;
+     assign new_phase[move] = new_phase_q;
+-    assign new_lane[move] = new_lane_q;
+     assign switch_mfn[move] = switch_mfn_q;
+     assign state[move] = state_q;
+     assign result[move] = result_q;
+diff -ruN a/rtl/defrag_slot_table.sv b/rtl/defrag_slot_table.sv
+--- a/rtl/defrag_slot_table.sv	2026-12-25 05:31:10.999687233 +0000
++++ b/rtl/defrag_slot_table.sv	2026-12-25 05:31:18.597046444 +0000
+@@ -21,6 +21,8 @@
+   input  logic                           load_valid,
+   input  logic [3:0]                     load_move,
+   output logic [79:0]                    load_enable,
++  input  logic [3:0]                     lanes_move,
++  output logic [3:0]                     move_lanes,
+ 
+   // EGRESS
+   output logic [79:0][ENTRY_BITS-1:0]    entries
+@@ -104,6 +106,18 @@
+       end
+     end
+   end
++
++  // LANES OF A MOVE'S NEW SLOTS
++  always_comb begin
++    move_lanes = '0;
++    for (int index = 0; index < 80; index++) begin
++      if (entries[index][ENTRY_OWNED]
++          && entries[index][ENTRY_OWNER +: 4] == lanes_move
++          && entries[index][ENTRY_STANDBY_ASSIGNED]) begin
++        move_lanes[entries[index][ENTRY_STANDBY_LANE +: 2]] = 1'b1;
++      end
++    end
++  end
+ 
+   // HOST READ
+   always_comb begin
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst
-+++ b/tb/README.rst
+--- a/tb/README.rst	2026-12-25 05:31:11.000211975 +0000
++++ b/tb/README.rst	2026-12-25 05:31:11.004680770 +0000
 @@ -41,9 +41,10 @@
  with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog stops it after 60 us of
  simulated time. ``+seed=N`` changes the noise on idle lanes and the bus, and
@@ -271,8 +482,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +model reports as an ambiguous stimulus.
 +
 diff -ruN a/tb/defrag_model.sv b/tb/defrag_model.sv
---- a/tb/defrag_model.sv
-+++ b/tb/defrag_model.sv
+--- a/tb/defrag_model.sv	2026-12-25 05:31:11.000496487 +0000
++++ b/tb/defrag_model.sv	2026-12-25 05:31:11.004772311 +0000
 @@ -126,10 +126,21 @@
    // that may differ can add to MISMATCHES, never to MATCHED.
    int cx_late_from [16];                   // first read that may be compared late, else NEVER
@@ -484,8 +695,8 @@ diff -ruN a/tb/defrag_model.sv b/tb/defrag_model.sv
        if (!count_word)
          fail($sformatf("CTX_STATUS[%0d] reads %h, expected %h under mask %h", m, value,
 diff -ruN a/tb/defrag_tb.sv b/tb/defrag_tb.sv
---- a/tb/defrag_tb.sv
-+++ b/tb/defrag_tb.sv
+--- a/tb/defrag_tb.sv	2026-12-25 05:31:11.000365402 +0000
++++ b/tb/defrag_tb.sv	2026-12-25 05:31:11.004985700 +0000
 @@ -706,6 +706,7 @@
    task automatic expect_outcome(int i);
      int m;
@@ -760,8 +971,8 @@ diff -ruN a/tb/defrag_tb.sv b/tb/defrag_tb.sv
      wait_cycles(40);
      finish_run();
 diff -ruN a/tb/runs.txt b/tb/runs.txt
---- a/tb/runs.txt
-+++ b/tb/runs.txt
+--- a/tb/runs.txt	2026-12-25 05:31:11.000574453 +0000
++++ b/tb/runs.txt	2026-12-25 05:31:11.004928153 +0000
 @@ -6,7 +6,7 @@
  +test=mapwrite
  +test=corereset
@@ -772,8 +983,8 @@ diff -ruN a/tb/runs.txt b/tb/runs.txt
  +test=regs
  +test=contexts +then=rearm
 diff -ruN a/tb/runs_pending.txt b/tb/runs_pending.txt
---- a/tb/runs_pending.txt
-+++ b/tb/runs_pending.txt
+--- a/tb/runs_pending.txt	2026-12-25 05:31:11.000730065 +0000
++++ b/tb/runs_pending.txt	2026-12-25 05:31:11.005097830 +0000
 @@ -1 +1 @@
 -+test=bridgecycle
 ++test=armmismatch
