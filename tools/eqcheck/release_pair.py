@@ -38,11 +38,13 @@ inputs = job_dir / "in"
 # One line a pattern, and the written reason after '#'. Only '*' is a wildcard, since names hold brackets.
 #   new INSTANCE      a candidate register or clock gate without a partner: it goes, and its output
 #                     becomes an input of both designs
+#   gone INSTANCE     a register of the older release that the newer one dropped: it goes from the older
+#                     netlist, and its output becomes an input of both designs
 #   cut INSTANCE      a changed register of both designs, cut the same way, so its pins are not compared
 #   open INSTANCE.PIN a box pin of both designs driven by the same new input instead of its net
 #   port NAME         an output of both designs that is not compared
 #   differ POINT      a point that is argued, and may differ when nothing is cut
-KINDS = ("new", "cut", "open", "port", "differ")
+KINDS = ("new", "gone", "cut", "open", "port", "differ")
 
 
 def read_cuts(path):
@@ -167,6 +169,7 @@ if args.step == "prepare":
         for name in args.drop_port + ([] if args.compare_all else [name for name, _ in cuts["port"]]):
             design.drop_port(name)
     candidate.cut(cuts["new"], "new")
+    golden.cut(cuts["gone"], "gone")
     if not args.compare_all:
         for design in (golden, candidate):
             design.cut(cuts["cut"], "cut")
@@ -179,24 +182,32 @@ if args.step == "prepare":
             sys.exit(f"{kind} differs between the designs, such as {only[:5]}")
     if golden.touched["new"]:
         sys.exit(f"new instances in the golden: {sorted(golden.touched['new'])[:5]}")
+    if candidate.touched["gone"]:
+        sys.exit(f"dropped instances in the newer netlist: {sorted(candidate.touched['gone'])[:5]}")
+    for pattern, _ in cuts["gone"]:
+        if not any(glob(pattern).match(name) for name in golden.touched["gone"]):
+            sys.exit(f"gone {pattern} matches nothing in {args.golden}")
     for kind in ("new",) + (() if args.compare_all else ("cut", "open")):
         for pattern, _ in cuts[kind]:
             if not any(glob(pattern).match(name) for name in candidate.touched[kind]):
                 sys.exit(f"{kind} {pattern} matches nothing in {args.netlist}")
 
-    names = list(candidate.added)
-    golden.added = dict(candidate.added)
+    added = {**golden.added, **candidate.added}
+    names = list(added)
+    golden.added = dict(added)
+    candidate.added = dict(added)
     golden.write(inputs / "ref.v", names)
     candidate.write(inputs / "net.v", names)
     if args.boxes:
         shutil.copy(args.boxes, inputs / "boxes.v")
     physical = sorted(set(re.findall(r"^\s*((?:FILLER|DECAP|TAPCELL)\w*)\s", candidate.text, re.M)))
 
+    candidate.touched["gone"] = golden.touched["gone"]
     with open(job_dir / "cuts.tsv", "w") as table:
-        for kind in ("new", "cut", "open"):
+        for kind in ("new", "gone", "cut", "open"):
             for name in sorted(candidate.touched[kind]):
                 table.write(f"{kind}\t{name}\n")
-    print(" ".join(f"{kind} {len(candidate.touched[kind])}" for kind in ("new", "cut", "open")),
+    print(" ".join(f"{kind} {len(candidate.touched[kind])}" for kind in ("new", "gone", "cut", "open")),
           f"listed in {job_dir / 'cuts.tsv'}")
 
     # JOB
