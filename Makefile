@@ -12,7 +12,8 @@ include $(wildcard grade/*.mk)
 include $(wildcard lowpower/*.mk)
 include $(wildcard respin/*.mk)
 include eco/eco3.mk
-include $(wildcard tools/*.mk)
+# ECO 3's metal-only stages on release 2.2's database stay outside the build: release 2.3 is a new layout.
+include $(filter-out tools/pnr_eco3.mk,$(wildcard tools/*.mk))
 include $(wildcard flow/*.mk)
 
 # CONTINUOUS INTEGRATION
@@ -28,13 +29,13 @@ CI_BASE_CHECKS ?= lock,design,bench,coverage
 CI_FROZEN_CHECKS ?= lock,design
 
 .PHONY: ci ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow ci-lowpower-function \
-  ci-lowpower-flow ci-respin-flow ci-eco3-function
+  ci-lowpower-flow ci-respin-flow ci-eco3-function ci-eco3-flow
 
 # Releases 2.1 and 2.2 share one netlist, which is made before the lanes start.
 ci:
 	$(MAKE) --no-print-directory lowpower-synth THREADS=$(THREADS)
 	$(MAKE) --no-print-directory -j10 ci-function ci-eco-function ci-eco2-function ci-flow ci-grade-function ci-grade-flow \
-	  ci-lowpower-function ci-lowpower-flow ci-respin-flow ci-eco3-function
+	  ci-lowpower-function ci-lowpower-flow ci-respin-flow ci-eco3-function ci-eco3-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FROZEN_CHECKS) --out $(BUILD)/signoff/ci-function -j 2
@@ -78,6 +79,13 @@ ci-respin-flow: $(LP_DESIGN)
 	$(MAKE) --no-print-directory respin-equivalence THREADS=$(THREADS)
 	signoff run $(RS_CONFIG) --early $(RS_DIR)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-respin-early -j $(THREADS)
 
+# Release 2.3's patched copy is laid out anew, so its flow goes through global placement too.
+ci-eco3-flow: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory eco3-place-gpl THREADS=$(THREADS)
+	$(MAKE) --no-print-directory check-floorplan $(ECO3_VARS)
+	$(MAKE) --no-print-directory eco3-equivalence THREADS=$(THREADS)
+	signoff run $(ECO3_SIGNOFF_CONFIG) --early $(ECO3_DIR)/pnr/8_scan_stitch.def --out $(BUILD)/signoff/ci-eco3-early -j $(THREADS)
+
 ci-flow:
 	$(MAKE) --no-print-directory place-gpl THREADS=$(THREADS)
 	$(MAKE) --no-print-directory check-floorplan THREADS=$(THREADS)
@@ -86,14 +94,15 @@ ci-flow:
 
 # SIGN-OFF
 # Clean rebuild, sign-off and own checks of every release. Releases 1.0 to 1.2 form one chain, since the
-# two ECOs start from release 1.0's routed database, while releases 2.0, 2.1 and 2.2 each start from
+# two ECOs start from release 1.0's routed database, while releases 2.0 to 2.3 each start from
 # synthesis. The sources of every release and the netlist that 2.1 and 2.2 share are made first, and the
-# four chains then run side by side at the pinned thread count. A chain goes on past a failing step, so
+# five chains then run side by side at the pinned thread count. A chain goes on past a failing step, so
 # that every release is checked, and the run ends with an error if any step failed.
-SIGNOFF_CHAINS = signoff-1.0 signoff-2.0 signoff-2.1 signoff-2.2
+SIGNOFF_CHAINS = signoff-1.0 signoff-2.0 signoff-2.1 signoff-2.2 signoff-2.3
 SIGNOFF_DEFS = $(BUILD)/pnr/final/defrag.def $(ECO_DIR)/pnr/final/defrag.def $(ECO2_DIR)/pnr/final/defrag.def \
-  $(GRADE_DIR)/pnr/final/defrag.def $(LP_DIR)/pnr/final/defrag.def $(RS_DIR)/pnr/final/defrag.def
-SIGNOFF_REPORTS = defrag defrag_eco1 defrag_eco2 defrag_1200 defrag_1200_lp defrag_1200_lp_respin
+  $(GRADE_DIR)/pnr/final/defrag.def $(LP_DIR)/pnr/final/defrag.def $(RS_DIR)/pnr/final/defrag.def \
+  $(ECO3_DIR)/pnr/final/defrag.def
+SIGNOFF_REPORTS = defrag defrag_eco1 defrag_eco2 defrag_1200 defrag_1200_lp defrag_1200_lp_respin defrag_1200_eco3
 SUB_MAKE = $(MAKE) --no-print-directory
 # Four sign-off runs at once took the machine's 47 GB, so each chain signs off under one of two locks.
 SIGNOFF_SLOT = flock $(BUILD)/.signoff_slot_$(1)
@@ -101,7 +110,7 @@ SIGNOFF_SLOT = flock $(BUILD)/.signoff_slot_$(1)
 .PHONY: signoff signoff-prerequisites signoff-summary $(SIGNOFF_CHAINS) signoff-run own-checks
 signoff:
 	@mkdir -p $(BUILD)
-	rm -f $(call LAYOUT_MARK,1.2) $(call LAYOUT_MARK,2.0) $(call LAYOUT_MARK,2.1)
+	rm -f $(call LAYOUT_MARK,1.2) $(call LAYOUT_MARK,2.0) $(call LAYOUT_MARK,2.1) $(call LAYOUT_MARK,2.2)
 	$(SUB_MAKE) signoff-prerequisites THREADS=$(THREADS)
 	@status=0; $(SUB_MAKE) -k -j$(words $(SIGNOFF_CHAINS)) $(SIGNOFF_CHAINS) THREADS=$(THREADS) || status=1; \
 	  $(SUB_MAKE) signoff-summary; exit $$status
@@ -150,8 +159,15 @@ signoff-2.1:
 signoff-2.2:
 	@status=0; \
 	  $(SUB_MAKE) respin-views THREADS=$(THREADS) || status=1; md5sum $(RS_DIR)/pnr/final/defrag.def || status=1; \
-	  $(call WAIT_FOR_LAYOUT,2.1); \
+	  touch $(call LAYOUT_MARK,2.2); $(call WAIT_FOR_LAYOUT,2.1); \
 	  $(call SIGNOFF_SLOT,b) $(SUB_MAKE) respin-signoff-run || status=1; $(SUB_MAKE) respin-own-checks || status=1; \
+	  exit $$status
+
+signoff-2.3:
+	@status=0; \
+	  $(SUB_MAKE) eco3-views THREADS=$(THREADS) || status=1; md5sum $(ECO3_DIR)/pnr/final/defrag.def || status=1; \
+	  $(call WAIT_FOR_LAYOUT,2.2); \
+	  $(call SIGNOFF_SLOT,a) $(SUB_MAKE) eco3-signoff-run || status=1; $(SUB_MAKE) eco3-own-checks || status=1; \
 	  exit $$status
 
 signoff-run:

@@ -76,3 +76,83 @@ eco3-bench-record: $(ECO3_DESIGN)
 	  echo "$$run: $$(grep -h '^\(PASS\|FAIL\) *bench' $(ECO3_RECORD_DIR)/$$run.log)"; \
 	  grep -q '^FAIL *bench' $(ECO3_RECORD_DIR)/$$run.log || { echo "bench run $$run passed, against its record"; exit 1; }; \
 	done
+
+# RELEASE 2.3: LAYOUT
+# Release 2.3 lays the patched copy out anew with release 2.2's settings, schedule, core period and pins,
+# in folders of its own, so that it takes release 2.2's place in the chip. Its own settings come last.
+ECO3_SETTINGS := eco/eco3_settings.tcl
+ECO3_SCHEDULE := eco/eco3_clock_schedule.tsv
+ECO3_VARS = SYNTH_DIR=$(ECO3_SYNTH_DIR) SYNTH_SOURCES="$(ECO3_SOURCES)" PNR_DIR=$(ECO3_DIR)/pnr \
+  PNR_NETLIST=$(ECO3_SYNTH_NETLIST) PNR_GRADE_SETTINGS="$(GRADE_SETTINGS) $(LP_SETTINGS) $(RS_SETTINGS) $(ECO3_SETTINGS)" \
+  PNR_SCHEDULE=$(ECO3_SCHEDULE) CORE_PERIOD=$(GRADE_PERIOD) SYNTH_FLAVOURS="$(GRADE_SYNTH_FLAVOURS)" \
+  EQ_DIR=$(ECO3_DIR)/eq THREADS=$(THREADS) PNR_PINS_SCRIPT=flow/pins_released.tcl PNR_PINS_TABLE=$(GRADE_PINS) \
+  PNR_HOLD_INPUT=17_recovery
+
+.PHONY: eco3-place-gpl eco3-place eco3-cts eco3-route eco3 eco3-classes eco3-equivalence eco3-clock-stage
+
+eco3-place-gpl: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory place-gpl $(ECO3_VARS)
+
+eco3-place: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory place $(ECO3_VARS)
+
+eco3-cts: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory cts $(ECO3_VARS)
+
+eco3-route: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory route $(ECO3_VARS)
+
+eco3: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory final $(ECO3_VARS)
+
+eco3-classes: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory classes $(ECO3_VARS)
+
+# The netlist of global placement, scan and spares included, against the patched copy.
+eco3-equivalence: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory equivalence $(ECO3_VARS) EQ_NETLIST=$(ECO3_DIR)/pnr/8_scan_stitch.v
+
+# The clock-tree stage's acceptance, as release 2.2's.
+eco3-clock-stage: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory cts $(ECO3_VARS)
+	$(MAKE) --no-print-directory targets $(ECO3_CHECKS) CHECKS_DIR=$(ECO3_DIR)/checks/clock_stage \
+	  TARGETS_LAYOUT=$(ECO3_DIR)/pnr/13_test_clock.odb TARGETS_LIMITS=respin/stage_targets.txt \
+	  TARGETS_ESTIMATE=placement
+
+# VIEWS, SIGN-OFF AND OWN CHECKS OF RELEASE 2.3
+ECO3_CHECKS = $(ECO3_VARS) CHECKS_DIR=$(ECO3_DIR)/checks PINS_DIR=$(ECO3_DIR)/checks/pins \
+  PINS_CASE_DIR=$(ECO3_DIR)/checks/pins-case
+
+.PHONY: eco3-views eco3-signoff-run eco3-own-checks eco3-assertion-cases eco3-pair
+
+eco3-views: eco3
+	$(MAKE) --no-print-directory views $(ECO3_VARS)
+
+eco3-signoff-run:
+	signoff run $(ECO3_SIGNOFF_CONFIG) -j $(THREADS)
+
+eco3-own-checks: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory scan-sim scan-sim-case $(ECO3_CHECKS) \
+	  SCAN_NETLIST=$(ECO3_DIR)/pnr/final/defrag.v SCAN_CHAIN_LIST=$(ECO3_DIR)/pnr/scan_chains.tsv
+	$(MAKE) --no-print-directory xcheck xcheck-case $(ECO3_CHECKS) XCHECK_FILES=$(ECO3_DIR)/files.f
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-case $(ECO3_CHECKS)
+	$(MAKE) --no-print-directory targets targets-case $(ECO3_CHECKS) TARGETS_SIGNOFF=$(BUILD)/signoff/defrag_1200_eco3 \
+	  TARGETS_LIMITS=respin/targets.txt
+	$(MAKE) --no-print-directory check-pins check-pins-case check-pins-doc views-check views-check-case \
+	  model-check-case model-check $(ECO3_CHECKS)
+	$(MAKE) --no-print-directory eco3-assertion-cases
+	$(MAKE) --no-print-directory eco3-pair
+
+eco3-assertion-cases: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory assertion-case $(ECO3_CHECKS) ASSERT_CASE_DESIGN=$(ECO3_DESIGN) \
+	  ASSERT_CASE_PATCH=tests/cases/lowpower_held_output.patch ASSERT_CASE_ASSERTION=active_from_read
+	$(MAKE) --no-print-directory assertion-case $(ECO3_CHECKS) ASSERT_CASE_DESIGN=$(ECO3_DESIGN) \
+	  ASSERT_CASE_PATCH=tests/cases/lowpower_late_standby.patch ASSERT_CASE_ASSERTION=standby_current
+
+# Release 2.3's netlist against release 2.2's, register by register, with the registers that the three
+# mends change cut out of both.
+eco3-pair: $(ECO3_DESIGN)
+	$(MAKE) --no-print-directory eco3-synth THREADS=$(THREADS)
+	$(MAKE) --no-print-directory lowpower-synth THREADS=$(THREADS)
+	$(MAKE) --no-print-directory release-pair THREADS=$(THREADS) PAIR_DIR=$(ECO3_DIR)/pair \
+	  PAIR_GOLDEN=$(LP_SYNTH_NETLIST) PAIR_NETLIST=$(ECO3_SYNTH_NETLIST) PAIR_CUTS=$(CURDIR)/tools/eqcheck/release23.cuts

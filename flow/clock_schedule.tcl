@@ -150,6 +150,8 @@ proc clusters {iterms trunk own_leaf} {
         }
         dict lappend by_source $source $iterm
     }
+    # A release may give the groups with a leaf of their own a smaller load a driver.
+    set limit [expr {$own_leaf && [info exists ::schedule_leaf_load] ? $::schedule_leaf_load : $::schedule_load}]
     set found {}
     dict for {source members} $by_source {
         set keyed [lmap iterm $members { list [[$iterm getBBox] yCenter] [[$iterm getBBox] xCenter] $iterm }]
@@ -158,7 +160,7 @@ proc clusters {iterms trunk own_leaf} {
         foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
             set iterm [lindex $item 2]
             set pin_load [get_property [get_property [get_pins [pin_name $iterm]] liberty_port] capacitance]
-            if {[llength $cluster] && $load + $pin_load > $::schedule_load} {
+            if {[llength $cluster] && $load + $pin_load > $limit} {
                 lappend found $source $cluster
                 set cluster {}
                 set load 0.0

@@ -104,34 +104,10 @@ figure = "core_height_um"
 min = 57.235
 max = 57.245
 
-# FROZEN RELEASE 2.2
-# ECO 3 is made in the metal layers alone on release 2.2's routed database. Every cell, fill and tap
-# keeps its master, threshold and place, and pins, their order, the outline and the clock tree are kept.
+# DROP-IN FOR RELEASE 2.2
+# Release 2.3 lays its patched copy out anew with release 2.2's settings and schedule entries. It takes
+# release 2.2's place in the chip: ports, pin shapes, their order and the outline are kept.
 
 [frozen]
 start = "build/g1200lpr/pnr/final/defrag.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-
-# SIZE OF THE ECO
-# No cell is added, removed, resized or moved. NETS_BOUND
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-min = 1
-max = 600
+keep = ["ports", "pins", "pin_order", "outline"]
