@@ -122,10 +122,11 @@ and advance each lane's phase by one from block to block. The block does not
 check this.
 
 Lanes may be skewed against each other. The skew ``s_l`` of lane l is its
-phase minus the reference lane's phase in the same cycle, as a signed value
-(the reference lane is ``CTRL.REF_LANE``). It is measured in every cycle in
-which both lanes are valid, and is read in ``LANE_SKEW``, saturated to -128
-to 127.
+phase minus the reference lane's phase in the same cycle (the reference lane
+is ``CTRL.REF_LANE``), taken modulo 2,560 into -1,280 to 1,279 before it
+saturates to -128 to 127. It is measured in every cycle in which both lanes
+are valid, and is read in ``LANE_SKEW``. It reads 0 after a core reset until
+it is measured.
 
 A row is one block period. The alignment delay D, the window and all margins
 are counted in rows.
@@ -167,7 +168,9 @@ slot. Its fields:
      - Client data. Compared with the rest of the block.
 
 Both copies of a bridged client carry the same blocks, overhead included.
-Payload blocks must not carry the marker.
+Payload blocks must not carry the marker. The switch is read from the old
+copy, so the far end keeps the old copy on every old slot up to and including
+that slot's overhead block of the switch multiframe.
 
 Datapath
 --------
@@ -180,8 +183,11 @@ Every valid input block is written into its lane's skew buffer (128 rows of
 
 ``row = (phase - WRITE_OFFSET[s]) mod 128``
 
-where ``WRITE_OFFSET[s]`` is the signed 8-bit offset of physical slot s. The
-write is made whatever the maps and the table say. No block is accepted while
+where ``WRITE_OFFSET[s]`` is the signed 8-bit offset of physical slot s.
+Offsets are multiples of 20, and all the slots of a client have the same
+offset. The egress sends row ``P mod 128`` as position ``P mod 20``, so any
+other offset sends the client's blocks in another slot's place. The write is
+made whatever the maps and the table say. No block is accepted while
 the core is in reset.
 
 Read pointer
@@ -242,12 +248,14 @@ legal on a lane of skew s when
 
 The same rule gives D its range. Every lane must satisfy it with its current
 offsets, so for offsets of 0 the host must choose
-``4 - min(s) <= D <= 124 - max(s)``.
+``4 - min(s) <= D <= 124 - max(s)``. At alignment a move is refused unless its
+new offset satisfies the rule on every lane that carries one of its new slots
+(Context states).
 
-When a client is first assigned, the host may give its slots any legal
-offset, so that early and late clients are both placed against the one
-reference. A client that moves keeps its timing: its new offset is its old
-offset plus the measured delta.
+When a client is first assigned, the host may give its slots any legal offset
+that is a multiple of 20, the same on all of them, so that early and late
+clients are both placed against the one reference. A client that moves keeps
+its timing, because its new offset is its old offset plus the measured delta.
 
 Moves
 -----
@@ -314,64 +322,66 @@ Context states
      - SWITCHED
      - In VERIFIED, the egress reads an overhead block whose MFN equals the
        switch multiframe on one of the move's logical slots. All the move's
-       logical slots take their standby half as active in that cycle. Event
+       logical slots take their standby half as active and their active half
+       as standby, for the reads from the first cycle in SWITCHED on. An owned
+       entry whose standby half is not assigned becomes unassigned. Event
        SWITCHED.
    * - 6
      - FAILED
      - Refused at alignment (result 1, event REFUSED), switch multiframe
-       read before the move verified (result 2, event MISSED), or switch
-       multiframe already passed at alignment (result 3, event MISSED).
+       read before the move verified or in the same advance as a difference
+       (result 2, event MISSED), or switch multiframe already passed at
+       alignment (result 3, event MISSED). A move that is refused and finds
+       the switch multiframe passed at the same alignment gets result 1.
 
 The result is 0 after reset and after ARM. Entering FAILED sets it, and it
 stays through RELEASE until the next ARM, so the host can read why a move
 failed after releasing it.
 
-Sightings are kept from ARMED on. A sighting is the MFN and phase of an
-overhead block of ordinal 0 on one copy, and the newest one of each copy is
+Sightings are kept in ARMED and BRIDGED. A sighting is the MFN and phase of
+an overhead block of ordinal 0 on one copy, and the newest one of each copy is
 kept. Delta is ``(phase_new - phase_old)``, taken modulo 2,560 into the range
 -1,280 to 1,279. The new offset is ``WRITE_OFFSET[old slot] + delta``, where
-the old slot is the one whose sighting was used. With s the skew of the new
-slot's lane at that moment, the move is refused unless the new offset lies in
--128 to 127 and ``D - 124 <= new offset - s <= D - 4``. The switch
-multiframe has passed when ``(SMF - MFN) mod 256`` is 0 or at least 128, with
-the MFN of the aligning sighting.
+the old slot is the one whose sighting was used. The switch multiframe has
+passed when ``(SMF - MFN) mod 256`` is 0 or at least 128, with the MFN of the
+aligning sighting.
 
-The new offset is written to every physical slot ``20 L + p`` for which a
-logical slot ``n = 20 o + p`` has ``OWNED = 1``, ``OWNER = m``,
-``STANDBY_ASSIGNED = 1`` and ``STANDBY_LANE = L``.
+The move is refused unless the new offset lies in -128 to 127 and
+``D - 124 <= new offset - s <= D - 4`` for the skew s of every lane that
+carries one of the move's new slots, that is every ``STANDBY_LANE`` of a table
+entry with ``OWNED = 1``, ``OWNER = m`` and ``STANDBY_ASSIGNED = 1``. A move
+with no such entry is checked on the offset range alone.
+
+The alignment is decided in the seventh core cycle after the one in which the
+later of the two aligning overhead blocks is at the ``dm_*`` ports, and the
+move is in its new state from the eighth. The lowest-numbered ready context
+is taken first, and each context that goes ahead delays the decision by up to
+three cycles. In the cycle after the decision, an accepted move's new offset
+is written to every physical slot ``20 L + p`` for which a logical slot
+``n = 20 o + p`` has ``OWNED = 1``, ``OWNER = m``, ``STANDBY_ASSIGNED = 1``
+and ``STANDBY_LANE = L``.
 
 Compare
 ~~~~~~~
 
-From 128 advances after the move aligned, every read of a logical slot with
-``OWNED = 1`` and ``OWNER = m`` whose standby half is assigned compares the
-128-bit block of the active lane with that of the standby lane, in the same
-row. ``fab_valid`` is not required. A difference adds one to MISMATCHES and
-clears MATCHED. An equal overhead block adds one to MATCHED. Both counters
+The advances are counted from the first cycle in ALIGNED. From the 128th of
+them on, every read of a logical slot with ``OWNED = 1`` and ``OWNER = m``
+whose standby half is assigned compares the 128-bit block of the active lane
+with that of the standby lane, in the same row. ``fab_valid`` is not required.
+The compares of one advance are counted together. Each differing block adds
+one to MISMATCHES, and each equal overhead block adds one to MATCHED unless a
+block of the same advance differs, which clears MATCHED. Both counters
 saturate at 65,535. In VERIFIED, a mismatch returns the move to ALIGNED. That
 mismatch clears MATCHED only, and MISMATCHES counts on.
 
-Both counters clear on ARM. MATCHED then holds at 0 while the move is ARMED or
-BRIDGED: a compare that reaches the counters in a core cycle in which the
-context's state is ARMED or BRIDGED adds nothing to it. This covers the
-compares of reads made before the ARM while the guard of the move's previous
-life was still open, which reach the counters up to three cycles after the
-ARM. MATCHED is therefore 0 from the cycle after the ARM is carried out up to
-and including the first cycle in ALIGNED, and a move verifies only on
-compares of its own copies. Release 1.1 added such late compares to MATCHED
-after the clear, so a move armed again could verify in its first cycle in
-ALIGNED on copies that had never been compared.
-
-MISMATCHES is not held. A late compare of a read made in the three cycles
-before the ARM can still add to it after the clear, as in release 1.1, so
-MISMATCHES may read up to the number of such differing reads in ARMED and
-BRIDGED, while MATCHED reads 0. Such a compare decides no state, because it
-lands while the move is ARMED or in its first cycle in BRIDGED, where a
-mismatch changes nothing, and the earliest alignment comes two cycles after
-the last of them. Release 2.3 keeps this behaviour: a hold of MISMATCHES from
-the ARM cycle through BRIDGED needs more spare gates than release 2.2's layout
-has, and it stays listed for the next base-layer release (Drywall-DEFRAG
-specification, section Release 2.3).
+Both counters clear on ARM and hold at 0 while the move is ARMED or BRIDGED.
+A compare that reaches the counters in a core cycle in which the context's
+state is ARMED or BRIDGED adds nothing to either. This covers the compares of
+reads made before the ARM while the guard of the move's previous life was
+still open, which reach the counters up to three cycles after the ARM. Both
+counters therefore read 0 from the cycle after the ARM is carried out up to
+and including the first cycle in ALIGNED, and a context armed again counts
+only compares of its own copies.
 
 .. list-table::
    :header-rows: 1
@@ -386,11 +396,12 @@ specification, section Release 2.3).
      - As MATCHED.
    * - ARMED, BRIDGED
      - 0.
-     - Late compares of reads made before the ARM only.
+     - As MATCHED.
    * - ALIGNED
-     - 0 in the first cycle. From then on it counts the compares from 128
-       advances after alignment.
-     - As in BRIDGED up to the guard, then counts.
+     - 0 in the first cycle. From then on it counts the compares from the
+       128th advance and clears on a mismatch.
+     - 0 in the first cycle. From then on it counts the compares from the
+       128th advance.
    * - VERIFIED, SWITCHED
      - Counts every compare.
      - Counts every compare.
@@ -433,9 +444,12 @@ context compares with the current COUNT in every cycle:
 With the reset value 4 the block behaves as release 1.0, which had no VERIFY
 register and used four.
 
-A read of an overhead block with MFN equal to the switch multiframe on such a
-slot decides the switch: SWITCHED in VERIFIED, FAILED with result 2 in
-BRIDGED or ALIGNED. The MFN is taken from the active lane's block.
+A read of an overhead block with MFN equal to the switch multiframe on a
+logical slot with ``OWNED = 1``, ``OWNER = m`` and an assigned standby half
+decides the switch, whether or not the guard has opened. It gives SWITCHED in
+VERIFIED, and FAILED with result 2 in BRIDGED or ALIGNED. The MFN is taken
+from the active lane's block. In VERIFIED, a difference compared in the same
+advance as the read that decides the switch fails the move with result 2.
 
 The switch multiframe is loaded in the cycle in which the bridge is seen and
 reads 0 from ARM until then. A compare that reaches the move while its state
@@ -449,13 +463,6 @@ reached by the bridge cycle is not lost:
   reads it on each of them);
 - if no such read comes before the alignment, the alignment finds the switch
   multiframe passed and fails the move with result 3.
-
-Releases 1.0 to 2.2 took a compare in the bridge cycle against the 0 left by
-ARM, so an owned overhead block with MFN 0 compared in that cycle sent a
-correct move to FAILED with result 2 in its first cycle in BRIDGED. The rule
-above is release 2.3's. Its layout is not built yet, so a chip that takes
-release 2.2 keeps the fault, and a host that sees a move fail so releases it
-and arms it again (Drywall-DEFRAG specification, section Release 2.3).
 
 After a switch the table is left as it is when the move is released, so the
 client stays on its new lanes with the same logical slots and tags. RELEASE
@@ -507,8 +514,13 @@ then both high) and has no effect.
 Addresses below ``0x010`` are the port's own registers and answer with no wait
 state. Addresses from ``0x010`` up are core registers. A core access is
 carried by a four-phase request and acknowledge with address and data held,
-and ``hreadyout`` stays low until it completes, about 10 ``hclk`` cycles. While
-``core_awake`` is 0, a core access gets an ERROR response and has no effect.
+and ``hreadyout`` stays low until it completes. Its data phase lasts 6 or 7
+``hclk`` cycles. A map access waits in addition for a cycle without a lookup
+in every lane (lane 0 alone for a read), which gives 7 to 9 cycles, and an
+access that comes straight after another core access waits up to two cycles
+more for the handshake to return to idle. Outside its own data phases the port
+drives ``hreadyout`` high and ``hresp`` low. While ``core_awake`` is 0, a core
+access gets an ERROR response and has no effect.
 If the core enters reset during a core access, the access ends with ERROR and
 has been made once or not at all. Unmapped core addresses read 0 and ignore
 writes.
@@ -544,6 +556,8 @@ Register port registers
 
 Core registers
 ~~~~~~~~~~~~~~
+
+Bits that a field list does not name read 0.
 
 .. list-table::
    :header-rows: 1
@@ -597,18 +611,22 @@ Core registers
    * - 0xC00 + 16 m
      - CTX_CTRL[m]
      - RW
-     - m = 0 to MOVES - 1. [6:0] CLIENT. [9:8] command on write: 1 ARM,
-       2 RELEASE, others none. CLIENT is written only with ARM in IDLE.
+     - m = 0 to MOVES - 1. [6:0] CLIENT. [9:8] command, write only (1 ARM,
+       2 RELEASE, others none). CLIENT is written only with ARM in IDLE.
    * - 0xC04 + 16 m
      - CTX_STATUS[m]
      - RO
      - [2:0] state. [5:4] result. [15:8] new offset (signed). [23:16]
-       switch multiframe. [31:24] MFN of the aligning sighting.
+       switch multiframe. [31:24] MFN of the aligning sighting. The new
+       offset and the MFN of the aligning sighting read 0 from ARM until the
+       alignment decision, which sets both also when it refuses the move or
+       finds the switch multiframe passed. A refused offset outside -128 to
+       127 reads as its low 8 bits.
    * - 0xC08 + 16 m
      - CTX_COUNT[m]
      - RO
-     - [15:0] MATCHED. [31:16] MISMATCHES. MATCHED reads 0 in ARMED and
-       BRIDGED from release 1.2 (Compare).
+     - [15:0] MATCHED. [31:16] MISMATCHES. Both read 0 in ARMED and BRIDGED
+       (Compare).
 
 Map contents have no reset value. After power-up the host writes all 40
 words of both maps before it assigns any slot.
@@ -622,7 +640,14 @@ When requests meet
 - When a host write to WRITE_OFFSET and an alignment load meet on the same
   slot in one cycle, the alignment load stands.
 - When RELEASE and a switch of the same move come in one cycle, the switch is
-  applied to the table and the context goes to IDLE.
+  applied to the table, SWITCHED is raised, and the context goes to IDLE.
+- When RELEASE and another transition of the same move come in one cycle, the
+  context goes to IDLE, but the transition's event is raised and its result
+  is set. An alignment decided in that cycle loads no offset and sets neither
+  the new offset nor the MFN of the aligning sighting.
+- A host write to one of a move's table entries that meets the move's
+  alignment may be taken before or after it, separately by the window check
+  and by the offset load.
 - A host map write and a lookup of the same word are covered in
   Classification.
 - A VERIFY write and a compare of the same move during the access may be

@@ -52,12 +52,12 @@ while ``request`` is high.
    * - Core access, decoder answers 40 cycles later
      - 25
    * - Core access straight after another core access
-     - 7
+     - 7 to 9
 
 With the address phase, a core register access therefore takes 7 ``hclk``
 cycles. Each further ``core_clk`` cycle that the decoder takes adds about half
-an ``hclk`` cycle. A core access that follows another one waits about one
-cycle more for the handshake to return to idle.
+an ``hclk`` cycle. A core access that follows another one waits one or two
+cycles more for the handshake to return to idle.
 
 A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are high.
 SEQ and NONSEQ are treated alike. IDLE and BUSY transfers get OKAY with no

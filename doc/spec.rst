@@ -25,8 +25,8 @@ and a row (one block period) lasts about 1.22 ns on average.
 Each lane's skew buffer holds 128 rows, about 157 ns at full ODUC4 load. The
 block must cover about 120 ns of path spread, 98 rows, which leaves 30
 rows for the lane skew and the 4-row margins at each end of the window. The
-phase wraps at 2,560 rows, the least common multiple of the 20 positions and
-the 128 rows, so position and row both run on across the wrap.
+phase wraps at 2,560 rows, a common multiple of the 20 positions and the 128
+rows, so position and row both run on across the wrap.
 
 Alignment window
 ~~~~~~~~~~~~~~~~
@@ -751,14 +751,36 @@ report, sign-off and the target script.
 Release 2.3 (ECO 3 on release 2.2)
 ----------------------------------
 
-Release 2.3 is release 2.2 with one function fault of the move controller
-removed: the switch check in the bridge cycle. States, events, results,
-COUNT, the guard, latency, ports, pins, pin order, register map, die and
-clock tree are release 2.2's, and it takes release 2.2's place in the chip.
-The rule below is specified, the RTL patch and the bench follow it, and the
-patched copy passes every run. The layout is not built yet: the change could
-not be made in the metal layers of release 2.2 (see below), and the
-functional ECO that the plan then asks for is the next step.
+Release 2.3 is built from release 2.1's sources, which release 2.2 shares,
+with three mends of the move controller: the alignment window on every lane
+of the new slots, MISMATCHES held in ARMED and BRIDGED, and the switch check.
+States, events, results, COUNT, the guard, latency, ports, pins, pin order,
+register map, die and clocks are release 2.2's, and it takes release 2.2's
+place in the chip. The interface note gives the same rules with their timing.
+
+Window on every lane
+~~~~~~~~~~~~~~~~~~~~
+
+At alignment the new offset is loaded into the physical slot of every owned
+entry's standby half. The move is therefore refused unless the new offset
+lies in -128 to 127 and ``D - 124 <= new offset - s <= D - 4`` for the skew s
+of every lane that carries one of the move's new slots, that is every
+``STANDBY_LANE`` of a table entry with ``OWNED = 1``, ``OWNER = m`` and
+``STANDBY_ASSIGNED = 1``. A move with no such entry is checked on the offset
+range alone. The controller takes those lanes from the table in the cycle in
+which it picks the move for the alignment stages, one cycle before the
+decision, and the offset is loaded one cycle after it. A host write to one of
+the move's entries that meets the alignment may therefore be taken before or
+after it, separately by the check and by the load.
+
+MISMATCHES
+~~~~~~~~~~
+
+A compare that reaches the counters in a core cycle in which the context's
+state is ARMED or BRIDGED adds nothing to MISMATCHES or to MATCHED, and both
+clear on ARM. Both therefore read 0 from the cycle after the ARM is carried
+out up to and including the first cycle in ALIGNED, and a context armed again
+counts only compares of its own copies.
 
 Switch check
 ~~~~~~~~~~~~
@@ -767,30 +789,13 @@ A compare that reaches a context while its state register reads ARMED
 decides nothing. The switch check acts in BRIDGED, ALIGNED and VERIFIED only,
 against the switch multiframe that the bridge carried, so the multiframe
 number read in the bridge cycle, when the switch multiframe register still
-holds the 0 left by ARM, no longer decides anything. A switch multiframe that
-the read side has already reached by the bridge cycle is not lost:
+holds the 0 left by ARM, decides nothing. A switch multiframe that the read
+side has already reached by the bridge cycle is not lost:
 
 - the next owned read of that multiframe in BRIDGED or ALIGNED fails the move
-  with result 2, as before (a client of several slots reads it on each of
-  them);
+  with result 2 (a client of several slots reads it on each of them);
 - if none comes before alignment, alignment finds the switch passed and fails
   the move with result 3.
-
-In the RTL the switch flag of each context loads ``switch_read`` held at 0
-while the state register reads ARMED. The flag is read in no other state than
-BRIDGED, ALIGNED and VERIFIED, so this is the smallest change in the netlist.
-
-MISMATCHES
-~~~~~~~~~~
-
-MISMATCHES stays as in release 2.2 (Drywall-DEFRAG interface, section
-Compare): a late compare of a read made in the three cycles before the ARM
-can add to it in ARMED and BRIDGED. Its hold needs, in every context, the ARM
-clear and the ARMED-or-BRIDGED decode on the count register, two spare gates
-a context with the nets that release 2.2's netlist has. The switch check
-takes 26 to 29 of the move controller's 44 spare gates, which leaves 15 to 18
-for 32, so the hold was not attempted and is listed open for the next
-base-layer release. The bench keeps the case as a pending run (``armmismatch``).
 
 What reads return
 ~~~~~~~~~~~~~~~~~
@@ -800,44 +805,34 @@ What reads return
 
    * - State
      - Switch check
-     - MATCHED
-     - MISMATCHES
-   * - IDLE, FAILED, SWITCHED
+     - MATCHED and MISMATCHES
+   * - IDLE, FAILED
      - decides nothing
-     - as release 2.2
-     - as release 2.2
+     - keep their values, and count on only if the guard had opened
    * - ARMED (bridge cycle included)
      - decides nothing
      - 0
-     - late compares of reads made before the ARM only
-   * - BRIDGED, ALIGNED
+   * - BRIDGED
      - a read of the switch multiframe gives result 2
-     - 0 in BRIDGED and the first ALIGNED cycle, then counts from the guard
-     - as in BRIDGED up to the guard, then counts
+     - 0
+   * - ALIGNED
+     - a read of the switch multiframe gives result 2
+     - 0 in the first cycle, then count from the guard
    * - VERIFIED
-     - a read of the switch multiframe switches
-     - counts
-     - counts
+     - a read of the switch multiframe switches, or gives result 2 with a
+       difference in the same advance
+     - count
+   * - SWITCHED
+     - decides nothing
+     - count
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
-The change was traced in the netlist from each context's switch flag to the
-reset that clears it (the only signal that every value of the flag needs),
-with the owner, multiframe and command registers held for each context so
-that the rare condition in which the change shows is seen. It was mapped
-onto the spare gates of the move controller's four groups for all contexts
-at once, by the smallest latest estimate (``make eco3``). No net carries the
-ARMED decode alone, so 10 to 12 contexts need two gates, and 26 to 28 of the
-44 are used. Only one group lies within 22 um of the contexts; the others are
-40 to 100 um away.
-
-Every circuit reads a decode of the context's state, and those decodes start
-release 2.2's tightest paths, into the lookup's map clock gates, with 0.6 to
-22.8 ps of setup in the flow's extraction. A branch to a far group loads the
-decode: the best mapping met every new net but lost 132.5 ps on a decode
-that kept 6.2 ps in release 2.2, and with a rule that keeps 20 ps on a tapped
-decode no context finds a circuit. The switch check therefore becomes a
-functional ECO on release 2.2's database, as ECO 1 was, with one new gate
-beside each switch flag and the decode free to be sized. The records are in
-the runs table (R79 to R84).
+The switch check could not be closed in release 2.2's metal layers (runs R79
+to R84), so the three mends are laid out anew. Release 2.3 is a new layout of
+the patched sources with release 2.2's settings and skew schedule entries.
+One setting is its own: the pointer copies spread over about 30 um of the
+core's height, so they get two leaf drivers instead of one. Its pins, pin
+order and outline are checked against release 2.2's routed database by
+sign-off's frozen check.
