@@ -44,14 +44,14 @@ eco3-synth: $(ECO3_DESIGN)
 	$(MAKE) --no-print-directory synth ECO_SYNTHESIS=1 SYNTH_DIR=$(ECO3_SYNTH_DIR) SYNTH_SOURCES="$(ECO3_SOURCES)" \
 	  CORE_PERIOD=$(GRADE_PERIOD) SYNTH_FLAVOURS="$(GRADE_SYNTH_FLAVOURS)"
 
-# RELEASE 2.3 BENCH ON RELEASE 2.2'S SOURCES, AND THE PENDING RUN
-# The bench of release 2.3 runs on release 2.1's RTL, which release 2.2 shares, to show that its new cases
-# find the switch fault, and the pending run (MISMATCHES held from the ARM cycle, which the spare cells
-# cannot make) runs on both. These runs are expected to fail, so their verdicts are read from the logs and
-# recorded; the target fails when a run cannot be made or ends otherwise than recorded.
+# RELEASE 2.3'S NEW RUNS ON BOTH RELEASES
+# Each run that shows a mended fault fails on release 2.2's RTL with release 2.3's bench and passes on
+# release 2.3's, and each run beside it passes on both. The outcomes are held to eco/eco3_record.tsv, and
+# the judge must refuse the same reports against a table with two outcomes swapped.
 ECO3_RECORD_DIR := $(ECO3_DIR)/bench-record
 ECO3_SIGNOFF_CONFIG ?= signoff/defrag_1200_eco3.toml
-ECO3_PENDING_RUNS = $(shell sed -e 's/\(.*\)/"\1",/' $(ECO3_SRC)/tb/runs_pending.txt | tr -d '\n' | sed -e 's/,$$//')
+ECO3_RECORD_TABLE := eco/eco3_record.tsv
+ECO3_RECORD_RUNS = $(shell python3 eco/eco3_record.py --table $(ECO3_RECORD_TABLE) --old - --new - --runs | sed -e 's/.*/"&",/' | tr -d '\n' | sed -e 's/,$$//')
 
 .PHONY: eco3-bench-record
 eco3-bench-record: $(ECO3_DESIGN)
@@ -60,22 +60,25 @@ eco3-bench-record: $(ECO3_DESIGN)
 	cp -r $(LP_SRC)/rtl $(ECO3_SRC)/tb $(ECO3_RECORD_DIR)/old/
 	python3 -c 'import json, re, sys; \
 	  d = json.load(open(sys.argv[1])); \
+	  d["bench"]["plusargs"] = [$(ECO3_RECORD_RUNS)]; \
+	  json.dump(d, open(sys.argv[5], "w"), indent=1); \
 	  fix = lambda f: re.sub("^" + re.escape(sys.argv[2]) + "/", sys.argv[3] + "/", f); \
 	  d["files"] = [fix(f) for f in d["files"]]; \
 	  d["bench"]["files"] = [fix(f) for f in d["bench"]["files"]]; \
-	  json.dump(d, open(sys.argv[4], "w"), indent=1); \
-	  d["bench"]["plusargs"] = [$(ECO3_PENDING_RUNS)]; \
-	  json.dump(d, open(sys.argv[5], "w"), indent=1)' $(ECO3_DESIGN) $(ECO3_SRC) $(ECO3_RECORD_DIR)/old \
-	  $(ECO3_RECORD_DIR)/old.json $(ECO3_RECORD_DIR)/old_pending.json
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [$(ECO3_PENDING_RUNS)]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=1)' $(ECO3_DESIGN) $(ECO3_RECORD_DIR)/new_pending.json
-	for run in old old_pending new_pending; do \
+	  json.dump(d, open(sys.argv[4], "w"), indent=1)' $(ECO3_DESIGN) $(ECO3_SRC) $(ECO3_RECORD_DIR)/old \
+	  $(ECO3_RECORD_DIR)/old.json $(ECO3_RECORD_DIR)/new.json
+	for run in old new; do \
 	  sed -e "s#^design = .*#design = \"$(ECO3_RECORD_DIR)/$$run.json\"#" $(ECO3_SIGNOFF_CONFIG) > $(ECO3_RECORD_DIR)/$$run.toml; \
-	  signoff run $(ECO3_RECORD_DIR)/$$run.toml --only bench --out $(BUILD)/signoff/eco3-bench-$$run -j 4 > $(ECO3_RECORD_DIR)/$$run.log 2>&1; \
+	  signoff run $(ECO3_RECORD_DIR)/$$run.toml --only bench --out $(BUILD)/signoff/eco3-bench-$$run -j $(THREADS) \
+	    > $(ECO3_RECORD_DIR)/$$run.log 2>&1; \
 	  grep -q '^SIGNOFF' $(ECO3_RECORD_DIR)/$$run.log || { echo "bench run $$run did not end"; tail $(ECO3_RECORD_DIR)/$$run.log; exit 1; }; \
-	  echo "$$run: $$(grep -h '^\(PASS\|FAIL\) *bench' $(ECO3_RECORD_DIR)/$$run.log)"; \
-	  grep -q '^FAIL *bench' $(ECO3_RECORD_DIR)/$$run.log || { echo "bench run $$run passed, against its record"; exit 1; }; \
 	done
+	python3 eco/eco3_record.py --table $(ECO3_RECORD_TABLE) --old $(BUILD)/signoff/eco3-bench-old/report.json \
+	  --new $(BUILD)/signoff/eco3-bench-new/report.json | tee $(ECO3_RECORD_DIR)/record.txt
+	@if python3 eco/eco3_record.py --table tests/cases/eco3_record_swapped.tsv --old $(BUILD)/signoff/eco3-bench-old/report.json \
+	    --new $(BUILD)/signoff/eco3-bench-new/report.json > $(ECO3_RECORD_DIR)/swapped.txt 2>&1; then \
+	    echo "the record judge passed a table with swapped outcomes"; exit 1; fi
+	@tail -1 $(ECO3_RECORD_DIR)/swapped.txt
 
 # RELEASE 2.3: LAYOUT
 # Release 2.3 lays the patched copy out anew with release 2.2's settings, schedule, core period and pins,
@@ -156,3 +159,23 @@ eco3-pair: $(ECO3_DESIGN)
 	$(MAKE) --no-print-directory lowpower-synth THREADS=$(THREADS)
 	$(MAKE) --no-print-directory release-pair THREADS=$(THREADS) PAIR_DIR=$(ECO3_DIR)/pair \
 	  PAIR_GOLDEN=$(LP_SYNTH_NETLIST) PAIR_NETLIST=$(ECO3_SYNTH_NETLIST) PAIR_CUTS=$(CURDIR)/tools/eqcheck/release23.cuts
+
+# SLACK OF THE CHANGED PATHS
+# Worst setup and hold into the registers that the three mends change, on sign-off's parasitics of each
+# release, one corner a run, for release 2.2 and release 2.3 side by side.
+ECO3_PATHS_DIR := $(ECO3_DIR)/changed_paths
+ECO3_PATHS_BEFORE ?= $(BUILD)/signoff/defrag_1200_lp_respin
+ECO3_PATHS_AFTER ?= $(BUILD)/signoff/defrag_1200_eco3
+
+.PHONY: eco3-changed-paths
+eco3-changed-paths:
+	@mkdir -p $(ECO3_PATHS_DIR)
+	@for run in "2.2 $(RS_DIR)/pnr/final/defrag.odb $(ECO3_PATHS_BEFORE)" "2.3 $(ECO3_DIR)/pnr/final/defrag.odb $(ECO3_PATHS_AFTER)"; do \
+	  set -- $$run; for corner in SS FF; do \
+	    FLOW_HOME=$(FLOW_HOME) PNR_DIR=$(ECO3_DIR)/pnr SDC=$(PNR_SDC) SHIFT_SDC=$(PNR_SHIFT_SDC) \
+	      GRADE_SETTINGS="$(GRADE_SETTINGS) $(LP_SETTINGS) $(RS_SETTINGS) $(ECO3_SETTINGS)" CLOCK_SCHEDULE=$(ECO3_SCHEDULE) \
+	      CORE_PERIOD=$(GRADE_PERIOD) PATHS_CORNER=$$corner PATHS_DB=$$2 PATHS_SPEF=$$3/parasitics/$$corner.spef \
+	      PATHS_GROUPS=eco/eco3_paths.tsv PATHS_REPORT=$(ECO3_PATHS_DIR)/$$1_$$corner.tsv \
+	      $(PNR_TOOL) flow/changed_paths.tcl > $(ECO3_PATHS_DIR)/$$1_$$corner.log 2>&1 \
+	      || { tail -5 $(ECO3_PATHS_DIR)/$$1_$$corner.log; exit 1; }; \
+	    echo "release $$1 at $$corner"; column -t -s '	' $(ECO3_PATHS_DIR)/$$1_$$corner.tsv; done; done
