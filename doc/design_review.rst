@@ -323,7 +323,8 @@ ECO runs showed. Runs R33 to R46 are in the runs table.
        the signatures showed, and the other fourteen changes were too rare
        for the random patterns to show. The interface note states the
        fault.
-     - bridgecycle, a listed miss on releases 1.1 and 1.2 (R44)
+     - bridgecycle, a listed miss on releases 1.1 to 2.2 (R44); mended in
+       release 2.3 (V-1)
    * - E2-R1
      - With one gate a context and the nearest group first, context 12's
        spare read a late state decode over 119 um of wire and missed setup
@@ -378,7 +379,7 @@ ECO runs showed. Runs R33 to R46 are in the runs table.
        the move controller while its counters sit within 20 um of each
        other, so a later spare plan should put groups among them, with
        stronger gates.
-     - R35, R36
+     - R35, R36; held in release 2.3 (V-2, ``armmismatch``)
 
 Review of the 1.2 GHz grade
 ---------------------------
@@ -600,9 +601,10 @@ Review of the release 2.3 plan
 The plan of release 2.3 (ECO 3 in the metal layers of release 2.2) was
 reviewed before any work, by reading only, with three serious findings (V-1
 to V-3) and minor points. The bench and the mapping added three findings of
-their own (V-4 to V-6). Its runs are R76 and later in the runs table. The
-switch check could not be made in the metal layers (V-6), so release 2.3 is
-not built yet.
+their own (V-4 to V-6), and a case worked at full load added V-7. Its runs
+are R76 and later in the runs table. The switch check could not be made in
+the metal layers (V-6), so release 2.3 is a new layout of the patched
+sources, with the MISMATCHES hold and the window check of V-7.
 
 .. list-table::
    :header-rows: 1
@@ -634,11 +636,10 @@ not built yet.
      - serious
      - The one-gate form takes the ARM cycle too, and the spare inventory is
        counted against both changes before any mapping. The count showed
-       the hold cannot be made (V-5), so MISMATCHES stays as in release 2.2
-       and is listed open.
-     - ``armmismatch`` (a differing compare in the ARM cycle itself; a
-       pending run that fails on release 2.2 and 2.3 and passes on the
-       patched form), spare count in R79
+       the hold cannot be made in metal (V-5). In the new layout MISMATCHES
+       holds at 0 in ARMED and BRIDGED as MATCHED does.
+     - ``armmismatch`` (a differing compare in the ARM cycle itself; fails on
+       release 2.2, passes on 2.3), spare count in R79
    * - V-3
      - Nearest group first is the assignment that missed by 123 to 140 ps in
        ECO 2.
@@ -667,10 +668,11 @@ not built yet.
        15 to 18 gates are left, and the NAND gates and inverters among them
        are all in the group 100 um from the contexts.
      - serious
-     - MISMATCHES is listed open for the next base-layer release, which
-       should hold more gates of the NAND and inverter kinds beside the
-       contexts (the one group within 22 um of them holds 11).
-     - spare inventory and mapping (R79), ``signoff/pending``
+     - MISMATCHES was not attempted in metal. The new layout of release 2.3
+       holds it in RTL, and keeps release 2.1's spare groups, which a later
+       metal change would need more of beside the contexts (the one group
+       within 22 um of them holds 11 gates).
+     - spare inventory and mapping (R79)
    * - V-6
      - Every spare circuit of the switch check reads a decode of the
        context's state, and those decodes start release 2.2's tightest paths
@@ -681,15 +683,174 @@ not built yet.
        every new net met its own paths (R82). With a rule that keeps 20 ps on
        a tapped decode, no context finds a circuit (R83, R84).
      - serious
-     - The switch check is made as a functional ECO on release 2.2's
-       database, as ECO 1 was: one new gate beside each context's switch
-       flag, where its decode branch is short, with the repair free to size
-       the decode. Not done yet. The next base-layer release keeps spare
-       groups beside the contexts and leaves margin on the state decodes.
-     - R80 to R84; ``signoff/pending``
+     - Release 2.3 is laid out anew from the patched sources, with release
+       2.2's settings and schedule entries, in release 2.2's place (pins, pin
+       order and outline held by sign-off's frozen check).
+     - R80 to R84; release 2.3's sign-off
+   * - V-7
+     - At full load, lane skews 0, 0, 0 and +20, D = 64: a two-slot client
+       moved onto lanes 2 and 3 with delta -60 gets the new offset -60,
+       legal on lane 2, where it is sighted, and 20 rows under the window on
+       lane 3. The alignment loads -60 into both new slots, and lane 3's new
+       slot writes each row before client 21 on that lane has read it, so
+       client 21's logical slot sends the moved client's blocks, before and
+       after the switch.
+     - serious
+     - The move is refused unless the new offset meets the window on every
+       lane that carries one of its new slots (each standby lane of an
+       entry the move owns with its standby half assigned). The controller
+       takes those lanes from the table one stage before the decision.
+     - ``windowlanes`` (fails on release 2.2, refused on 2.3),
+       ``windowlegal`` (window edge on another lane, unassigned halves
+       left out); slack of the changed paths
 
 Minor points: the ECO's design file is derived from the grade's 833 ps one,
 so the bench measures the grade's throughput (G-2); neighbour nets around the
 contexts are routed again and their slack is reported (R82: 71 to 115 nets a
-layer); ``make signoff`` would grow by the ECO and one sign-off run, and does
-not yet, since release 2.3 is not built.
+layer); ``make signoff`` grows by release 2.3's chain, a layout and one
+sign-off run.
+
+Review of the release 2.3 layout plan
+-------------------------------------
+
+The specification's section on release 2.3 and the interface note were then
+reviewed by one reviewer who had no part in them, by reading and with a small
+model of one lane's skew buffer against the read pointer, with four serious
+findings (W-1 to W-4) and four minor ones (W-5 to W-8). Each case was checked
+against the RTL of release 2.3. No RTL change is made for them. The fixes are
+host rules and stated outcomes in the interface note, and W-5 does not occur
+in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - Skews 0, D = 64, offsets 0. Client C was moved from slot 3 to slot 23
+       and released, which left TABLE[3] with STANDBY_LANE 0 assigned, and
+       slot 3 went to client B. C is moved again to slot 43 with TABLE[3]
+       owned again but its standby half not rewritten, so a delta of +40 is
+       checked on lane 0 and 40 is loaded into B's live slot 3. Two of B's
+       blocks are overwritten before their read, and B's slot runs 40 rows
+       ahead of its others from then on.
+     - serious
+     - Host rule in the interface note, section Context states: every owned
+       entry with an assigned standby half names one of the move's new
+       slots, and the standby halves are written again after a switch. The
+       block does not check it.
+     - interface note, section Context states; no bench case
+   * - W-2
+     - Skews 0, D = 64, offsets 0. Client C moves from slots 3 and 4
+       (ordinals 0 and 1) to 23 and 24, and the standby map swaps the
+       ordinals, so the new ordinal-0 sighting is taken on slot 24 and delta
+       is +1. The offset 1 passes the window on lane 1 and is loaded into
+       both new slots, and slot 23 then writes into the rows of slot 22,
+       where client B loses every block (280 of 280 reads in the model).
+     - serious
+     - Stated outcome in the interface note, section Classification: the
+       block does not check the pairing, a wrongly paired move can load an
+       offset that is not a multiple of 20 and harm other clients at its
+       alignment, and it never verifies. The pairing rule protects the other
+       clients too.
+     - failing (a mispaired ordinal aligns on a wrong delta and never
+       verifies); interface note, section Classification
+   * - W-3
+     - D = 64, skews 0, 0 and +60 on lanes 0 to 2, offsets 0. A move of
+       logical slot 5 is checked on lane 1 with new offset -40 in the pick
+       cycle, and a host write that sets STANDBY_LANE 2 lands in the decision
+       cycle. The load then writes -40 into slot 45, 40 rows under the window
+       of lane 2, and client F on slot 57 loses every block (280 of 280 reads
+       in the model).
+     - serious
+     - Host rule in the interface note, section When requests meet, and in
+       the specification's section Release 2.3, Window on every lane: no
+       write to a table entry owned by a move while the move is ARMED or
+       BRIDGED, and entries are given to a move before its bridge. The check
+       and the load still read the table in different cycles.
+     - interface note, section When requests meet; no bench case (the model
+       reports such a write as an ambiguous stimulus)
+   * - W-4
+     - Load 0.77, DELAY lowered from 100 to 40, offsets 0. The lag falls by
+       about 0.23 rows a cycle, 261 cycles for 60 rows, while the window
+       check already uses 40. A move aligned about 40 cycles after the
+       change with new offset -60 on a lane of skew 0 is accepted against
+       -84 to 36, and with the lag near 92 its new slot overwrites position
+       17 before the read (4 reads wrong in the model).
+     - serious
+     - Host rule in the interface note, section Alignment window: DELAY is
+       changed only while no move is ARMED or BRIDGED, and no move is armed
+       until the pointer has settled at the new D (at the latest after the
+       next reference phase 0).
+     - interface note, section Alignment window; no bench case
+   * - W-5
+     - A context released with its guard open is armed again and aligns
+       while reads made in BRIDGED are still compared behind the old guard,
+       so MISMATCHES would read 1 a few cycles into ALIGNED. The case rests
+       on ARM leaving the guard open. The RTL clears the guard on ARM, so
+       reads made after the ARM are compared only from 128 advances after
+       the alignment, and the case does not occur.
+     - none (given as minor)
+     - Stated outcome in the interface note, section Compare: ARM closes
+       the guard. No rule.
+     - rearm, armmismatch (armed again behind an open guard, ``CTX_COUNT``
+       0 in ARMED, BRIDGED and ALIGNED up to the compare start)
+   * - W-6
+     - A read of the switch multiframe and the alignment decision can reach
+       a BRIDGED context in one cycle, for example at D = 21 with about
+       seven contexts ahead and the client's ordinal-1 overhead block 3 rows
+       after ordinal 0's (new offset -20, legal in -103 to 17). The note gave
+       no outcome, so a testbench could not predict the state, result,
+       events, ``CTX_STATUS`` or the load. The RTL takes the switch read
+       first.
+     - minor
+     - Stated outcome in the interface note, section When requests meet:
+       result 2 and event MISSED, and the decision is dropped (no load, new
+       offset and aligning MFN not set).
+     - bridgelate comes closest (result 2 in BRIDGED shortly before the
+       alignment); no run puts both in one cycle
+   * - W-7
+     - A RELEASE in the load cycle, in the pick cycle or while the decision
+       waits (up to 7 + 3 (MOVES - 1) cycles, 28 at eight contexts), and a
+       RELEASE followed by an ARM about 13 core cycles later, had no stated
+       outcome. In the RTL a decision acts only on a context in BRIDGED, a
+       released context is no longer ready, ARM clears the sightings, and an
+       accepted alignment loads its offset before a later RELEASE clears
+       OWNED.
+     - minor
+     - Stated outcome in the interface note, section When requests meet: a
+       RELEASE cancels an alignment in flight, the dropped decision sets
+       nothing, ARM clears the sightings, and an alignment accepted before
+       the RELEASE cycle loads its offset.
+     - contexts (releases in ARMED, BRIDGED, ALIGNED and VERIFIED, and a
+       release and ARM inside one multiframe); no run aims a RELEASE at an
+       alignment
+   * - W-8
+     - D = 64, a lane of true skew +150 that reads 127 in ``LANE_SKEW``,
+       with clients at offsets 100 and 120. A new offset of 80 is checked as
+       80 - 127 = -47 and accepted, while 80 - 150 = -70 lies under the
+       window, and position 17 of that lane loses every block (280 of 280
+       reads in the model). 150 rows is 141 ns, beyond the requirement's
+       path spread of about 120 ns.
+     - minor
+     - Stated outcome in the interface note, section Slots, lanes and
+       phases: skews of -128 to 127 rows are supported, and beyond them the
+       window check uses the saturated value and no longer protects the
+       other clients.
+     - regs (``LANE_SKEW`` saturation at +-200); the window beyond the range
+       has no bench case
+
+Not shown by the review, and settled by the RTL: ARM clears the guard (W-5),
+so a move that fails before its alignment does not count in FAILED, and the
+skew range that the window check relies on is -128 to 127 rows (W-8). Left
+open: the real pipeline margins at the window's edges (3 rows after the
+previous read and 5 before the block's own read by the note's figures, which
+the window run exercises at D - 124 and D - 4), whether the demapper sends
+valid blocks on free slots, on which the harm of a bad offset on an unused
+slot depends, and whether a move may keep a slot on its own lane
+(STANDBY_LANE equal to ACTIVE_LANE), where a nonzero delta would shift the
+live slot.

@@ -126,7 +126,9 @@ phase minus the reference lane's phase in the same cycle (the reference lane
 is ``CTRL.REF_LANE``), taken modulo 2,560 into -1,280 to 1,279 before it
 saturates to -128 to 127. It is measured in every cycle in which both lanes
 are valid, and is read in ``LANE_SKEW``. It reads 0 after a core reset until
-it is measured.
+it is measured. The block supports lane skews of -128 to 127 rows. Beyond
+that, ``LANE_SKEW`` and the window check use the saturated value, and the
+window check no longer protects the other clients.
 
 A row is one block period. The alignment delay D, the window and all margins
 are counted in rows.
@@ -252,6 +254,18 @@ offsets, so for offsets of 0 the host must choose
 new offset satisfies the rule on every lane that carries one of its new slots
 (Context states).
 
+The window check takes D from ``CTRL.DELAY``, but the pointer follows a
+lowered D only as the read side catches up. It still advances at most once a
+cycle while ``(W - P) mod 2560 > D``, so the lag falls by one row in each
+cycle in which the reference lane delivers no block, and at full load not at
+all until the next reference phase 0, where the pointer jumps if it is still
+more than 2 rows from D. Until then an offset that is legal for the new D can
+be written over the previous label of its row before that label is read. The
+host therefore changes DELAY only while no move is ARMED or BRIDGED. After a
+change it arms no move until the pointer has settled at the new D, which it
+has once the pointer has been loaded after the change or the reference lane
+has since delivered phase 0 (at most 2,560 rows later).
+
 When a client is first assigned, the host may give its slots any legal offset
 that is a multiple of 20, the same on all of them, so that early and late
 clients are both placed against the one reference. A client that moves keeps
@@ -276,8 +290,13 @@ context m that is not idle:
 The ordinal is A's or S's ORDINAL. Only overhead blocks of ordinal 0 are
 used by the move, so delta is measured on the pair of slots that carry the
 client's ordinal 0. The host must give a moved slot the same position and the
-same ordinal in the standby map as its old slot has in the active map. A
-wrongly paired move never verifies, because its copies differ.
+same ordinal in the standby map as its old slot has in the active map. The
+block does not check the pairing. A wrongly paired move measures a delta that
+need not be a multiple of 20, and if that offset passes the window check, the
+alignment loads it into the move's new slots, which then write into the rows
+of other slots on their lanes. The move never verifies, because its copies
+differ, but the harm to the other clients is done at the alignment, so the
+pairing rule protects them too.
 
 The host writes whole map words (two slots) at a time. A lane reads one word
 for an even slot and its odd neighbour. A host write is made in each lane in a
@@ -361,6 +380,14 @@ is written to every physical slot ``20 L + p`` for which a logical slot
 ``n = 20 o + p`` has ``OWNED = 1``, ``OWNER = m``, ``STANDBY_ASSIGNED = 1``
 and ``STANDBY_LANE = L``.
 
+For every entry with ``OWNED = 1``, ``OWNER = m`` and
+``STANDBY_ASSIGNED = 1``, the host must make physical slot
+``20 STANDBY_LANE + p`` one of the move's new slots, free in the active map
+and the moved client's in the standby map. The block does not check this,
+and a wrong entry loads the new offset into the slot it names, whoever uses
+that slot. A switch leaves the old slots in the standby halves, so the host
+writes the standby halves again before an entry is owned again.
+
 Compare
 ~~~~~~~
 
@@ -376,9 +403,11 @@ mismatch clears MATCHED only, and MISMATCHES counts on.
 
 Both counters clear on ARM and hold at 0 while the move is ARMED or BRIDGED.
 A compare that reaches the counters in a core cycle in which the context's
-state is ARMED or BRIDGED adds nothing to either. This covers the compares of
-reads made before the ARM while the guard of the move's previous life was
-still open, which reach the counters up to three cycles after the ARM. Both
+state is ARMED or BRIDGED adds nothing to either. ARM closes the guard, so
+compares of reads made after the ARM wait for the 128 advances after the next
+alignment. Reads made before the ARM while the guard of the move's previous
+life was still open are compared, but their compares reach the counters up to
+three cycles after the ARM, before any alignment, and add nothing. Both
 counters therefore read 0 from the cycle after the ARM is carried out up to
 and including the first cycle in ALIGNED, and a context armed again counts
 only compares of its own copies.
@@ -620,8 +649,9 @@ Bits that a field list does not name read 0.
        switch multiframe. [31:24] MFN of the aligning sighting. The new
        offset and the MFN of the aligning sighting read 0 from ARM until the
        alignment decision, which sets both also when it refuses the move or
-       finds the switch multiframe passed. A refused offset outside -128 to
-       127 reads as its low 8 bits.
+       finds the switch multiframe passed. A dropped decision (When requests
+       meet) sets neither. A refused offset outside -128 to 127 reads as its
+       low 8 bits.
    * - 0xC08 + 16 m
      - CTX_COUNT[m]
      - RO
@@ -645,9 +675,23 @@ When requests meet
   context goes to IDLE, but the transition's event is raised and its result
   is set. An alignment decided in that cycle loads no offset and sets neither
   the new offset nor the MFN of the aligning sighting.
-- A host write to one of a move's table entries that meets the move's
-  alignment may be taken before or after it, separately by the window check
-  and by the offset load.
+- When a read of the switch multiframe reaches a BRIDGED move in the cycle of
+  its alignment decision, the read is taken first. The move fails with result
+  2 and event MISSED. The decision is dropped, loads no offset and sets neither
+  the new offset nor the MFN of the aligning sighting.
+- A RELEASE cancels an alignment in flight. A decision that reaches a context
+  no longer in BRIDGED, because the context was released or failed after it
+  was taken for the decision, is dropped. The decision then loads no offset,
+  sets no result, raises no event and sets no ``CTX_STATUS`` field. ARM clears
+  the sightings, so a context armed again never aligns on those of its
+  previous life. An alignment accepted before the cycle of the RELEASE still
+  loads its offset.
+- The host writes no table entry owned by a move while that move is ARMED or
+  BRIDGED, and releases the move first. It gives a move its entries
+  (``OWNED = 1``, ``OWNER = m``) before the ARM, or in ARMED before the far
+  end starts the bridge. The window check and the offset load read the table
+  in different cycles, so a write between them could load the offset into a
+  slot on a lane that was never checked.
 - A host map write and a lookup of the same word are covered in
   Classification.
 - A VERIFY write and a compare of the same move during the access may be

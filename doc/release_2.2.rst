@@ -259,8 +259,8 @@ The SRAMs and the registers are the same in both releases. Release 2.2's
 clock tree takes 0.8 to 2.3 mW less than release 2.1's, where the root
 buffers were merged, and its clock gates 0.2 to 1.0 mW more; that rise was
 not analysed. Leakage here is sign-off's at TT with the SRAMs'
-figures, not the flow's cell leakage at SS. Release 2.3 has no layout, so its
-column is not measured.
+figures, not the flow's cell leakage at SS. Release 2.3 was not split by
+part.
 
 The path that limits it
 -----------------------
@@ -273,8 +273,8 @@ The worst setup path at SS (+4.5 ps) runs from
 capture comes 46.7 ps early. The threshold recovery left every path at 10 ps
 on the flow's extraction, and sign-off reads this one 5.5 ps worse.
 
-The capture register is not early. ``make eco3-capture-clock`` reports both
-clock paths on sign-off's slow parasitics: the flag's latest clock arrival is
+The capture register is not early. ``make eco3-capture-clock`` (a target of
+ECO 3's metal stages, which run at commit 5792a69) reports both clock paths on sign-off's slow parasitics: the flag's latest clock arrival is
 282.4 ps, within a picosecond of its launch register's 281.5 ps and of its
 leaf's five other sinks (282.1 to 282.7 ps). It hangs on
 ``clkbuf_leaf_44_clock_tap_maps_out`` (BUFx4f, six loads), under

@@ -769,9 +769,10 @@ of every lane that carries one of the move's new slots, that is every
 ``STANDBY_ASSIGNED = 1``. A move with no such entry is checked on the offset
 range alone. The controller takes those lanes from the table in the cycle in
 which it picks the move for the alignment stages, one cycle before the
-decision, and the offset is loaded one cycle after it. A host write to one of
-the move's entries that meets the alignment may therefore be taken before or
-after it, separately by the check and by the load.
+decision, and the offset is loaded one cycle after it. The host therefore
+writes no table entry owned by the move while the move is ARMED or BRIDGED,
+releasing the move first, and gives the move its entries before the far end
+bridges it.
 
 MISMATCHES
 ~~~~~~~~~~
