@@ -37,6 +37,25 @@ defrag_1200,setup_slack_ns,0.025362
 defrag_1200,synth_cells,38842
 defrag_1200,timed_endpoints,36276
 defrag_1200,wire_length_um,418958
+defrag_1200_eco3,bench_cycles,7287
+defrag_1200_eco3,bench_egress_gbps,614.8
+defrag_1200_eco3,bench_latency_cycles,71
+defrag_1200_eco3,bench_steady_from_ns,3651
+defrag_1200_eco3,bench_steady_to_ns,5763
+defrag_1200_eco3,cell_area_um2,7029.81
+defrag_1200_eco3,core_area_um2,17031.2
+defrag_1200_eco3,die_area_um2,17964
+defrag_1200_eco3,die_aspect,5
+defrag_1200_eco3,excepted_endpoints,364
+defrag_1200_eco3,exceptions,20
+defrag_1200_eco3,hold_slack_ns,0.008633
+defrag_1200_eco3,max_delays_ns,6.833
+defrag_1200_eco3,period_ns,0.833
+defrag_1200_eco3,power_mw,76.7756
+defrag_1200_eco3,setup_slack_ns,0.007757
+defrag_1200_eco3,synth_cells,39528
+defrag_1200_eco3,timed_endpoints,36378
+defrag_1200_eco3,wire_length_um,439115
 defrag_1200_lp,bench_cycles,7287
 defrag_1200_lp,bench_egress_gbps,614.8
 defrag_1200_lp,bench_latency_cycles,71
