@@ -485,3 +485,46 @@ What differs for the chip:
   ps (R73), so the block has less setup in hand than release 2.1 (+34.7 ps).
 - Cells. 46,123 placed cells, 6,923.6 um2, of which 1.59% of the cell area is
   hold buffers (1,354 cells). The starting utilization is 53.76%.
+
+Release 2.3 (three mends of the move controller)
+------------------------------------------------
+
+Release 2.3 is a new layout of release 2.1's sources with three mends of the
+move controller, and drops into release 2.2's place: the LEF footprint,
+every signal pin's layer, place and size, the pin order and the supply pins
+are release 2.2's, and sign-off's frozen check against release 2.2's routed
+DEF finds no change to ports, pins, their order or the outline (R91). Ports,
+registers and cycle behaviour are release 2.2's but for the three rules of
+the specification's section Release 2.3, which the host sees:
+
+- A move whose new offset misses the window on any lane that carries one of
+  its new slots is refused (FAILED, result 1, event REFUSED), where release
+  2.2 accepted it if the sighting's lane alone was legal.
+- MISMATCHES reads 0 in ARMED and BRIDGED.
+- A move is no longer failed by an owned MFN-0 read compared in its bridge
+  cycle.
+
+The host rules of the interface note (owned standby halves name the move's
+new slots, no table write to an armed move's entries, DELAY changed only
+while no move is armed) hold for every release, and the block checks none of
+them. ``make eco3-views`` writes the views into ``build/eco3/pnr/views``, one
+corner a session.
+
+What differs for the chip:
+
+- Clock latencies seen at the ports. Insertion delay at SS (target script,
+  sign-off's parasitics) is 314.3 ps for ``core_clk`` (release 2.2: 306.1),
+  with a nominal mean of 295.7 ps (285.6), 144.0 ps for ``hclk`` (139.6) and
+  331.0 ps for ``tclk`` (327.0). A top that balances its clocks to the block
+  takes the new latencies from the views.
+- Schedule. The entries are release 2.2's: maps -50 ps, buffer write clocks
+  -40 ps, read clocks -35 ps, pointer copies 0 ps
+  (``constraints/clock_schedule.tsv`` in the views, with release 2.3's
+  measured figures as reasons). The pointer copies have two leaf drivers.
+- Liberty arcs. Every arc is new. Setup at SS is +7.8 ps and hold at FF
+  +8.6 ps (R91).
+- Power. 76.78 mW at TT on the sustained workload (R91), against release
+  2.2's 76.26 mW. The cells leak 0.376 mW at SS by the flow's power report.
+  These figures rest on typical-only SRAM views and are estimates.
+- Cells. 46,987 placed cells, 7,029.8 um2, of which 1.58% of the cell area
+  is hold buffers (1,370 cells). The starting utilization is 54.27%.

@@ -218,3 +218,16 @@ first sizing needed is taken out again if the chain is then late.
   (51.6 ps in release 2.1) and needs no hold cell.
 
 Every entry lies within 120 ps of nominal.
+
+Release 2.3
+-----------
+
+Release 2.3 keeps release 2.2's entries in a table of its own,
+``eco/eco3_clock_schedule.tsv``, whose reasons give its own figures. The
+pointer copies were placed over about 30 um of the core's height instead of
+20 um, and one driver for their 48 clock pins left no delay stage that kept
+the edges under 45 ps (R87), so each driver takes at most 16 fF and the
+copies get two (``schedule_leaf_load``). On R91's sign-off parasitics the
+groups land at -54.7, -49.5, -43.8 and +2.4 ps against -50, -40, -35 and 0,
+the read address keeps a gap of 46.2 ps to the pointer copies, and no macro
+pin takes a hold cell.
