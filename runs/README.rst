@@ -763,6 +763,79 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - not run
      - not run
      - 2.1 / 2.2 at TT: workload 76.91 / 76.26, steady 118.03 / 116.96, moves 128.30 / 126.83 mW
+   * - R86
+     - ``make respin``, then ``make respin`` and ``make lowpower`` after the schedule reasons (f6d99ee)
+     - routed
+     - as R73, R66
+     - as R73, R66
+     - as R73, R66
+     - 0
+     - 0
+     - DEF MD5s 2b04a154 (2.2) and 207c622e (2.1) reproduced
+   * - R87
+     - working tree of 7a81ebc, ``make eco3``
+     - clock schedule
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - one driver for the 48 pointer-copy pins kept no stage under 45 ps slew
+   * - R88
+     - working tree of 7a81ebc, ``make eco3``, sign-off's layout and timing checks
+     - routed, sign-off without function and power
+     - +7.8 (sign-off; flow +8.6)
+     - 0
+     - +8.6 (sign-off FF)
+     - 0
+     - 0
+     - 7,029.8 um2, 46,987 cells; DEF MD5 bbc32641
+   * - R89
+     - acc2d28, ``make eco3-bench-record`` and scratch copies
+     - bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - every new run fails on release 2.2's RTL as recorded and passes on 2.3's
+   * - R90
+     - acc2d28, ``make eco3-changed-paths``
+     - timing of the changed registers
+     - +9.8 (offset load)
+     - not run
+     - +38.2 (FF)
+     - not run
+     - not run
+     - lanes of the new slots +13.3, switch flag +13.7
+   * - R91
+     - acc2d28, ``signoff run signoff/defrag_1200_eco3.toml --record``
+     - sign-off
+     - +7.8 (sign-off)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks; 76.78 mW, 7,029.8 um2, IR 0.77%, mutants 27/30
+   * - R92
+     - acc2d28, ``make eco3-own-checks``
+     - own checks
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - every own check passes and refuses its bad input; release pair 480 points argued
+   * - R94
+     - 9ddf19d, ``.ci/run`` in a clean clone with an empty home
+     - CI
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - PASS in 1,143 s beside ``make signoff``; release 2.3's function lane the longest
+
 
 Records
 -------
@@ -805,3 +878,7 @@ Records
   sources, the baseline and spare count of ECO 3, the five mappings of the
   switch check that did not close in the metal layers, and the power split of
   releases 2.1 and 2.2.
+- R86 to R94 (``r86_r94_release23.rst``) cover release 2.3: the rebuilt
+  checksums of releases 2.1 and 2.2 with the schedule reasons, the pointer
+  copies' leaf, the new layout, the bench records before and after each mend,
+  the slack of the changed paths, the sign-off and own checks, and CI.
