@@ -44,9 +44,24 @@ Sign-off
        targets, pins, hand-off constraints, timing model, two assertion
        cases, and the release pair against release 2.2 (499 registers cut,
        480 differing points, all argued)
+   * - R93
+     - c40a8df
+     - ``signoff run signoff/defrag_1200_eco3.toml --release``
+     - SIGNOFF PASS with 30 checks, 2,661 s on 4 threads beside R95
+   * - R94
+     - 9ddf19d
+     - ``.ci/run`` in a clean clone with an empty home
+     - passed in 1,143 s beside R95
+   * - R95
+     - 9ddf19d
+     - ``make signoff THREADS=8`` in a clean clone with an empty home
+     - 6,537 s, exit 2: all seven releases rebuilt with their routed DEF
+       MD5s (2.3: bbc32641) and SIGNOFF PASS for all seven, with their own
+       checks; the failing steps are the listed misses of releases 2.0 and
+       2.1
 
 The runs of the release and what each decided are in the runs table (R86 to
-R94), with the diagnosis in the record of R86 to R94.
+R95), with the diagnosis in the record of R86 to R95.
 
 How it was built
 ----------------

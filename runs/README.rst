@@ -826,6 +826,15 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - not run
      - not run
      - every own check passes and refuses its bad input; release pair 480 points argued
+   * - R93
+     - c40a8df, ``signoff run signoff/defrag_1200_eco3.toml --release``
+     - sign-off
+     - +7.8 (sign-off)
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks; the first attempt was killed for memory beside R95
    * - R94
      - 9ddf19d, ``.ci/run`` in a clean clone with an empty home
      - CI
@@ -835,7 +844,15 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - not run
      - not run
      - PASS in 1,143 s beside ``make signoff``; release 2.3's function lane the longest
-
+   * - R95
+     - 9ddf19d, ``make signoff THREADS=8`` in a clean clone with an empty home
+     - all releases to sign-off
+     - as each release
+     - 0
+     - as each release
+     - 0
+     - 0
+     - 6,537 s; seven DEF MD5s reproduced; SIGNOFF PASS for all seven; listed misses only
 
 Records
 -------
@@ -878,7 +895,7 @@ Records
   sources, the baseline and spare count of ECO 3, the five mappings of the
   switch check that did not close in the metal layers, and the power split of
   releases 2.1 and 2.2.
-- R86 to R94 (``r86_r94_release23.rst``) cover release 2.3: the rebuilt
+- R86 to R95 (``r86_r95_release23.rst``) cover release 2.3: the rebuilt
   checksums of releases 2.1 and 2.2 with the schedule reasons, the pointer
   copies' leaf, the new layout, the bench records before and after each mend,
   the slack of the changed paths, the sign-off and own checks, and CI.

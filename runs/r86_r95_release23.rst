@@ -1,4 +1,4 @@
-R86 to R94: release 2.3 laid out anew with three mends of the move controller
+R86 to R95: release 2.3 laid out anew with three mends of the move controller
 =============================================================================
 
 Release 2.3 mends three faults of the move controller in one new layout, in
@@ -195,6 +195,20 @@ EQUIVALENT with 499 registers cut, and the sweep's 480 differing points are
 all argued: 16 switch flags, 256 MISMATCHES bits, 32 state and 32 result
 bits, 128 guard bits, the offset load's 13 bits and three event bits.
 
+The release run (R93)
+---------------------
+
+``signoff run signoff/defrag_1200_eco3.toml --release`` on c40a8df first ran
+on 8 threads beside ``make signoff`` (R95), which then had two sign-off runs
+of its own going, and was killed by the kernel's out-of-memory handler after
+its equivalence check, with no verdict. Run again on 4 threads beside the
+last sign-off run of R95, it ended after 2,661 s with::
+
+    SIGNOFF PASS defrag_1200_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared the 21 figures with ``runs/signoff.csv`` and
+passed, and nothing is open.
+
 CI (R94)
 --------
 
@@ -205,9 +219,31 @@ floorplan and scan check, the proof of the stitched netlist and ``signoff
 run --early``). Release 2.3's function lane (bench, coverage and mutants on
 8 threads) ended last, after 1,026 s of bench.
 
+``make signoff`` of 9ddf19d (R95)
+----------------------------------
+
+``make signoff THREADS=8`` ran from a clean clone of 9ddf19d with an empty
+home, beside CI (R94) and the release run (R93), and took 6,537 s (1 h 49
+min, against R77's 12,998 s for six releases). All seven routed DEF MD5s were
+reproduced (e20bae19, 31fa194b, 9cba70dc, faaddca1, 207c622e, 2b04a154 and
+release 2.3's bbc32641), and it ended with exit 2 and::
+
+    defrag: SIGNOFF PASS
+    defrag_eco1: SIGNOFF PASS
+    defrag_eco2: SIGNOFF PASS
+    defrag_1200: SIGNOFF PASS
+    defrag_1200_lp: SIGNOFF PASS
+    defrag_1200_lp_respin: SIGNOFF PASS
+    defrag_1200_eco3: SIGNOFF PASS
+
+Release 2.3's sign-off in the chain compared its figures with the record
+(30 checks), and its own checks all passed, the release pair included. The
+two failing steps are the listed misses: release 2.1's target check on
+``insertion_delay_tclk 350.3 340 FAIL``, which stops the rest of release
+2.1's own checks, and release 2.0's model check.
+
 What was not run
 ----------------
 
-``make signoff`` was not run for release 2.3's commits; the last whole run is
-R77, of 75695e1, before release 2.3's chain existed. Power was not split by
-part for release 2.3.
+Power was not split by part for release 2.3. The metal-only stages of ECO 3
+were not run again; they run at 5792a69.

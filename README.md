@@ -25,7 +25,7 @@ move controller, laid out anew.
 | 2.0 | 3e12110 | 1.2 GHz grade of release 1.2 | R54 (faaddca1) | SIGNOFF PASS (R56) |
 | 2.1 | ad51ad1 | power recovery of release 2.0 | R66 (207c622e) | SIGNOFF PASS (R67) |
 | 2.2 | 6c85ab9 | new layout of release 2.1 | R73 (2b04a154) | SIGNOFF PASS (R74) |
-| 2.3 | 9ddf19d | window on every lane of a move's new slots, MISMATCHES held, switch check held in ARMED | R88 (bbc32641) | SIGNOFF PASS (R91) |
+| 2.3 | 9ddf19d | window on every lane of a move's new slots, MISMATCHES held, switch check held in ARMED | R88 (bbc32641) | SIGNOFF PASS (R91, R93) |
 
 Release 2.3 mends three faults of the move controller (specification,
 section Release 2.3): an accepted move could overwrite another client's rows
@@ -130,12 +130,12 @@ release's sign-off waits for the chain that builds its predecessor's routed
 DEF. Each chain builds GDS and views, prints the routed DEF checksum, and runs
 sign-off and the own checks (scan shift, four-state reset check, targets,
 pin, constraint and model checks, assertion cases, unchanged-register proof),
-going on past a failing step. The last whole run, R77 of 75695e1, came before
-release 2.3's chain: it took 12,998 s beside other runs, rebuilt the six
-releases of then with their recorded checksums and gave SIGNOFF PASS for all
-six, ending with an error on the listed misses alone (release 2.1's `tclk`
-in its target check, release 2.0's model check). Release 2.3's chain was run
-step by step (R91, R92), not inside `make signoff`.
+going on past a failing step. From a clean clone of 9ddf19d with an empty
+home it took 6,537 s beside other runs (R95), rebuilt all seven releases with
+their recorded routed DEF checksums and gave SIGNOFF PASS for all seven. It
+ends with an error on the listed misses alone: release 2.1's `tclk` in its
+target check, which stops that release's later own checks, and release 2.0's
+model check.
 
 Other targets: `make eco3` (release 2.3's layout), `make eco3-bench-record`,
 `make eco3-changed-paths`, `make eco3-pair`, `make respin`,
