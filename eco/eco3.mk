@@ -33,8 +33,7 @@ eco3-src: $(ECO3_DESIGN)
 eco3-force:
 
 # SYNTHESIS OF THE PATCHED COPY
-# As release 2.1's, at the grade's period and thresholds. The netlist is the reference that the rewired
-# layout must equal, and the source of the change.
+# As release 2.1's, at the grade's period and thresholds. The netlist is release 2.3's layout's input.
 ECO3_SYNTH_DIR := $(ECO3_DIR)/syn
 ECO3_SYNTH_NETLIST := $(ECO3_SYNTH_DIR)/defrag.synth.v
 ECO3_SOURCES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO3_DESIGN))
@@ -81,8 +80,9 @@ eco3-bench-record: $(ECO3_DESIGN)
 	@tail -1 $(ECO3_RECORD_DIR)/swapped.txt
 
 # RELEASE 2.3: LAYOUT
-# Release 2.3 lays the patched copy out anew with release 2.2's settings, schedule, core period and pins,
-# in folders of its own, so that it takes release 2.2's place in the chip. Its own settings come last.
+# Release 2.3 lays the patched copy out anew with release 2.2's settings, core period and pins and a
+# schedule table of its own with release 2.2's entries, in folders of its own, so that it takes release
+# 2.2's place in the chip. Its own settings come last.
 ECO3_SETTINGS := eco/eco3_settings.tcl
 ECO3_SCHEDULE := eco/eco3_clock_schedule.tsv
 ECO3_VARS = SYNTH_DIR=$(ECO3_SYNTH_DIR) SYNTH_SOURCES="$(ECO3_SOURCES)" PNR_DIR=$(ECO3_DIR)/pnr \
