@@ -843,7 +843,7 @@ whose figures are the layout tool's unless sign-off is named. A record of each r
      - not run
      - not run
      - not run
-     - PASS in 1,143 s beside ``make signoff``; release 2.3's function lane the longest
+     - PASS in 1,143 s beside ``make signoff``; from fba266e on an idle machine 904 s
    * - R95
      - 9ddf19d, ``make signoff THREADS=8`` in a clean clone with an empty home
      - all releases to sign-off

@@ -217,7 +217,9 @@ CI (R94)
 Every lane passed, release 2.3's flow lane included (global placement, the
 floorplan and scan check, the proof of the stitched netlist and ``signoff
 run --early``). Release 2.3's function lane (bench, coverage and mutants on
-8 threads) ended last, after 1,026 s of bench.
+8 threads) ended last, after 1,026 s of bench. From a clean clone of fba266e
+(a comment changed in the ECO 3 make rules since 9ddf19d) on an otherwise
+idle machine, it passed in 904 s, within the 20-minute aim.
 
 ``make signoff`` of 9ddf19d (R95)
 ----------------------------------

@@ -118,10 +118,11 @@ release 2.1's sources, which release 2.2 shares; bench, coverage and mutants
 for release 2.3's patched copy; and for releases 1.0, 2.0, 2.1, 2.2 and 2.3
 the flow through global placement with scan stitched, the floorplan and scan
 check, the equivalence proof of the stitched netlist against the RTL, and
-`signoff run --early` on the placed design. From a clean clone of 9ddf19d
-with an empty home it passed in 1,143 s, beside a `make signoff` on the same
-15 cores (R94); release 2.3's bench, coverage and mutants on 8 threads were
-the longest lane.
+`signoff run --early` on the placed design. From a clean clone of fba266e
+with an empty home, on an otherwise idle machine, it passed in 904 s, inside
+its 20-minute aim, and from a clean clone of 9ddf19d in 1,143 s beside a
+`make signoff` (R94); release 2.3's bench, coverage and mutants on 8 threads
+are the longest lane.
 
 `make signoff` rebuilds every release from a clean checkout and signs it off,
 in five chains side by side at the pinned thread count (release 1.0 and its
