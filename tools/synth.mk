@@ -94,6 +94,8 @@ PAIR_DIR ?= $(BUILD)/pair21
 PAIR_GOLDEN ?= $(BUILD)/g1200/syn/defrag.synth.v
 PAIR_NETLIST ?= $(BUILD)/g1200lp/syn/defrag.synth.v
 PAIR_CUTS := $(CURDIR)/tools/eqcheck/release21.cuts
+# Release 2.3's registers against release 2.2's
+PAIR_CUTS_23 := $(CURDIR)/tools/eqcheck/release23.cuts
 PAIR_SCRIPT := $(CURDIR)/tools/eqcheck/release_pair.py
 PAIR_ARGS = --golden $(PAIR_GOLDEN) --netlist $(PAIR_NETLIST) --cuts $(PAIR_CUTS) --top defrag \
   --drop-port scan_out --clock core_clk --clock hclk --clock tclk --hold scan_en=0 \
