@@ -158,7 +158,7 @@ eco3-pair: $(ECO3_DESIGN)
 	$(MAKE) --no-print-directory eco3-synth THREADS=$(THREADS)
 	$(MAKE) --no-print-directory lowpower-synth THREADS=$(THREADS)
 	$(MAKE) --no-print-directory release-pair THREADS=$(THREADS) PAIR_DIR=$(ECO3_DIR)/pair \
-	  PAIR_GOLDEN=$(LP_SYNTH_NETLIST) PAIR_NETLIST=$(ECO3_SYNTH_NETLIST) PAIR_CUTS=$(CURDIR)/tools/eqcheck/release23.cuts
+	  PAIR_GOLDEN=$(LP_SYNTH_NETLIST) PAIR_NETLIST=$(ECO3_SYNTH_NETLIST) PAIR_CUTS=$(PAIR_CUTS_23)
 
 # SLACK OF THE CHANGED PATHS
 # Worst setup and hold into the registers that the three mends change, on sign-off's parasitics of each
